@@ -419,9 +419,9 @@ read 0, and writes to them are ignored. Writes to read-only registers are ignore
    * - 0x0C
      - CONFIG
      - RO
-     - 0x00081043
+     - 0x000B1043
      - [3:0] TILES_PER_LANE, [7:4] lanes (4), [15:8] replay queue depth Q (16), [23:16] tile
-       result entries E (8). The reset value is for TILES_PER_LANE = 3.
+       result entries E (11). The reset value is for TILES_PER_LANE = 3.
    * - 0x10 + 4k
      - HIT_COUNT[k]
      - RW

@@ -369,7 +369,7 @@ The tile registers every port at its pins. A hit arrives as three consecutive be
 stalls. The fetch request leaves a fixed number of cycles after beat 0, the same for every tile,
 and the tile expects its return exactly seven cycles after its request register. An assertion in
 the RTL checks that ``ret_valid`` is high then. On a miss return the tile drops the hit and frees
-its result entry. Results wait in a buffer of E = 8 entries and leave with valid/ready in any order.
+its result entry. Results wait in a buffer of E = 11 entries and leave with valid/ready in any order.
 
 The multipliers' wide final adders are hand-written prefix adders whose network is chosen per width
 for logic levels, fanout and wiring tracks, following A Taxonomy of Parallel Prefix Networks
@@ -521,12 +521,13 @@ show these lengths, and the lane group that the keep-out bends sets the worst ca
 Buffer sizes
 ============
 
-A tile entry is held from beat 0 until the result handshake. One hit every three cycles with E = 8
-entries keeps a tile at full rate while the round trip from beat 0 to the result handshake is at
-most 24 cycles. We budget that as at most 9 cycles from beat 0 to the request register, the 7-cycle
-fetch, at most 6 cycles to the result buffer (bilinear filter and displacement of three corners,
-one per cycle) and 2 cycles through the lane's result register. If the tile's pipeline needs more,
-E grows by one per three cycles.
+A tile entry is held from beat 0 until the result handshake or the miss return. In the tile as
+built, beat 0 at the tile's pins in cycle 0 gives the fetch request in cycle 10, the return passes
+the tile's input register at edge 16 and its data register at edge 17, and the first result is
+offered in cycle 26. The lane takes a result two cycles later and needs four more to put the next
+beat 0 at the pins, so the round trip is about 32 cycles. At one hit every three cycles that needs
+11 entries, so E = 11, with one cycle of slack. The tile's own testbench held full rate with the
+entry freed up to seven cycles after the first offer, and the lane frees it after six.
 
 The Q credits cover new hits between dispatch and their tag stage plus queued replays. At one hit
 per cycle a warm lane has about 12 new hits in that window (one dispatch register, up to 9 cycles in
@@ -576,20 +577,24 @@ Resets
 ------
 
 ``rst_n`` passes through ``dms_reset_sync``, two plain flops without an asynchronous clear, and every
-core register uses a synchronous reset from its output. Each tile gets that reset through one more
-register at the top and one at its own input. ``cfg_rst_n`` passes through its own synchronizer in
+core register uses a synchronous reset from its output. Each lane takes that reset through one
+register of its own, to keep the fan-out of one flop within a cycle, and each tile gets it through one
+more register at the top and one at its own input. ``cfg_rst_n`` passes through its own synchronizer in
 ``cfg_clk`` the same way. Assertion is synchronous as well as release, because an asynchronous
 assertion into logic with synchronous resets could make port outputs change at any time and go
 metastable. Registers that only hold data behind a valid bit need no reset, and every valid bit and
 state register has one.
 
 A core reset alone clears the lanes, the tags (all invalid), the tiles, the reader and the counters.
-``hit_ready``, ``tri_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low during the
-reset and until the first cycle after the internal reset releases, so no port takes a transfer while
-the logic behind it is in reset. ``rst_n`` is also the reset of the AXI interface. AMBA AXI gives
+``hit_ready``, ``tri_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low from the fifth
+rising edge of ``clk`` at which ``rst_n`` is sampled low (two synchronizer flops, the lane's reset
+register and the port register) until at least two edges after ``rst_n`` is sampled high again, so no
+port takes a transfer while the logic behind it is in reset. A transfer taken in the first four edges
+of a reset is lost with the rest of the traffic in flight. ``rst_n`` is also the reset of the AXI interface. AMBA AXI gives
 both ends of an interface one reset, so integration resets the fabric's end with it and no burst is
 left half taken. A register request that arrives during a core reset is not acknowledged until
-after the reset, and a write then takes effect once. The triangle tables are not cleared. A slot
+after the reset. A request that the core had performed before the reset can be performed again after
+it, so a write leaves the same state as one write, and a read returns the value after the reset. The triangle tables are not cleared. A slot
 whose load the reset cut short can hold a mix of old and new words, and it must be loaded again
 before hits use it.
 

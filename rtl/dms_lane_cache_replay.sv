@@ -1,0 +1,147 @@
+// Replay queue of the lane cache.
+// Missed hits wait here in order, each tied to the cache slot it needs. The
+// oldest waiting entry is offered to the front once its slot is no longer
+// filling. An offered entry keeps its place and its hold on the slot until
+// the replay's own fetch reaches the tags, so the slot cannot be chosen as a
+// victim while the replay is on its way. Replays reach the tags in the order
+// they were taken, so only the oldest taken entry is compared.
+
+module dms_lane_cache_replay #(
+  parameter int DEPTH = 16,
+  parameter int SLOTS = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // tag stage
+  input  logic                     request_valid,
+  input  logic [28:0]              request_ray,
+  input  logic                     enqueue,
+  input  logic [47:0]              enqueue_hit,
+  input  logic                     enqueue_has_slot,
+  input  logic [$clog2(SLOTS)-1:0] enqueue_slot,
+  input  logic [SLOTS-1:0]         slot_filling,
+  output logic [SLOTS-1:0]         slot_locked,
+  output logic                     arrive_held,
+  output logic [$clog2(SLOTS)-1:0] arrive_slot,
+
+  // front
+  output logic                     replay_valid,
+  output logic [47:0]              replay_hit,
+  input  logic                     replay_ready
+);
+
+  localparam int PW = $clog2(DEPTH);
+  localparam int SW = $clog2(SLOTS);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  // entry storage
+  logic [47:0]   entry_hit_q [DEPTH];
+  logic          entry_has_slot_q [DEPTH];
+  logic [SW-1:0] entry_slot_q [DEPTH];
+
+  // tail: next free, offer: oldest not taken, arrive: oldest taken
+  logic [PW:0] tail_q;
+  logic [PW:0] offer_q;
+  logic [PW:0] arrive_q;
+
+  logic          taken;
+  logic          arrive;
+  logic [PW:0]   offer_next;
+  logic [PW-1:0] offer_index;
+  logic [PW-1:0] arrive_index;
+  logic [PW-1:0] tail_index;
+
+  assign tail_index = tail_q[PW-1:0];
+  assign arrive_index = arrive_q[PW-1:0];
+  assign taken = replay_valid && replay_ready;
+  assign arrive_held = arrive && entry_has_slot_q[arrive_index];
+  assign arrive_slot = entry_slot_q[arrive_index];
+  assign arrive = request_valid
+               && (arrive_q != offer_q)
+               && (entry_hit_q[arrive_index][47:19] == request_ray);
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      entry_hit_q[tail_index] <= enqueue_hit;
+      entry_has_slot_q[tail_index] <= enqueue_has_slot;
+      entry_slot_q[tail_index] <= enqueue_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_q <= '0;
+      offer_q <= '0;
+      arrive_q <= '0;
+    end else begin
+      tail_q <= tail_q + (PW + 1)'(enqueue);
+      offer_q <= offer_next;
+      arrive_q <= arrive_q + (PW + 1)'(arrive);
+    end
+  end
+
+  // offer to the front
+  // An entry written in this cycle is offered one cycle later at the
+  // earliest, which keeps the tag compare out of this path.
+  logic          offer_pending;
+  logic          offer_ready;
+  logic          replay_valid_q;
+
+  assign offer_next = offer_q + (PW + 1)'(taken);
+  assign offer_index = offer_next[PW-1:0];
+  assign offer_pending = offer_next != tail_q;
+  assign offer_ready = !entry_has_slot_q[offer_index]
+                    || !slot_filling[entry_slot_q[offer_index]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid_q <= 1'b0;
+    end else if (replay_valid_q && !taken) begin
+      replay_valid_q <= 1'b1;
+    end else begin
+      replay_valid_q <= offer_pending && offer_ready;
+    end
+  end
+
+  assign replay_valid = replay_valid_q;
+  assign replay_hit = entry_hit_q[offer_q[PW-1:0]];
+
+  // replays held per slot, from enqueue until the replay reaches the tags
+  logic [CW-1:0] held_q [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : held
+    logic add;
+    logic remove;
+
+    assign add = enqueue && enqueue_has_slot && (enqueue_slot == SW'(s));
+    assign remove = arrive && entry_has_slot_q[arrive_index]
+                 && (entry_slot_q[arrive_index] == SW'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_q[s] <= '0;
+      end else begin
+        held_q[s] <= held_q[s] + CW'(add) - CW'(remove);
+      end
+    end
+
+    assign slot_locked[s] = held_q[s] != '0;
+  end
+
+  // checks
+  logic [PW:0] occupancy;
+
+  assign occupancy = tail_q - arrive_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(enqueue && !arrive && (occupancy == (PW + 1)'(DEPTH))));
+      assert (occupancy <= (PW + 1)'(DEPTH));
+      assert (!(taken && (offer_q == tail_q)));
+      assert (!(replay_valid_q && entry_has_slot_q[offer_q[PW-1:0]]
+                && slot_filling[entry_slot_q[offer_q[PW-1:0]]]));
+    end
+  end
+
+endmodule

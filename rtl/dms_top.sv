@@ -1,0 +1,398 @@
+// Cuenca-DMS control top: four lanes of front end, texel cache and result
+// port, each with its tiles, one AXI read manager and the register file.
+// The triangle stream is taken at the pins into a two-entry buffer and
+// steered to the lane that tri_lane names. Beat 0 of every record also marks
+// the lane's hit queue in the cycle it leaves the pin register, which fixes
+// the order of the record against that lane's hits.
+
+module dms_top #(
+  parameter int TILES_PER_LANE = 3
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           cfg_clk,
+  input  logic           cfg_rst_n,
+
+  input  logic [3:0]     hit_valid,
+  output logic [3:0]     hit_ready,
+  input  logic [191:0]   hit_data,
+
+  input  logic           tri_valid,
+  output logic           tri_ready,
+  input  logic [1:0]     tri_lane,
+  input  logic [5:0]     tri_slot,
+  input  logic [1:0]     tri_beat,
+  input  logic [127:0]   tri_data,
+
+  output logic [3:0]     res_valid,
+  input  logic [3:0]     res_ready,
+  output logic [863:0]   res_data,
+
+  output logic           axi_arvalid,
+  input  logic           axi_arready,
+  output logic [39:0]    axi_araddr,
+  output logic [1:0]     axi_arid,
+  output logic [7:0]     axi_arlen,
+  output logic [2:0]     axi_arsize,
+  output logic [1:0]     axi_arburst,
+  input  logic           axi_rvalid,
+  output logic           axi_rready,
+  input  logic [255:0]   axi_rdata,
+  input  logic [1:0]     axi_rid,
+  input  logic [1:0]     axi_rresp,
+  input  logic           axi_rlast,
+
+  input  logic           reg_req,
+  output logic           reg_ack,
+  input  logic           reg_write,
+  input  logic [7:0]     reg_addr,
+  input  logic [31:0]    reg_wdata,
+  output logic [31:0]    reg_rdata,
+
+  input  logic           scan_en,
+  input  logic [15:0]    scan_in,
+  output logic [15:0]    scan_out,
+  // test_mode is held low in function and only steers the test flow
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic           test_mode
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam int TILES = TILES_PER_LANE;
+
+  // resets
+  logic rst_sync_n;
+  logic cfg_rst_sync_n;
+
+  dms_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rst_sync_n)
+  );
+
+  dms_reset_sync u_cfg_reset (
+    .clk       (cfg_clk),
+    .rst_in_n  (cfg_rst_n),
+    .rst_out_n (cfg_rst_sync_n)
+  );
+
+  // triangle stream pin registers
+  logic         tri_ready_q;
+  logic         tri_ready_seen_q;
+  logic         tri_pin_valid_q;
+  logic [1:0]   tri_pin_lane_q;
+  logic [5:0]   tri_pin_slot_q;
+  logic [1:0]   tri_pin_beat_q;
+  logic [127:0] tri_pin_data_q;
+  logic         tri_taken;
+  logic         tri_pin_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tri_pin_valid_q <= 1'b0;
+      tri_ready_seen_q <= 1'b0;
+    end else begin
+      tri_pin_valid_q <= tri_valid;
+      tri_ready_seen_q <= tri_ready_q;
+    end
+  end
+
+  dms_clock_gate u_tri_pin_gate (
+    .clk         (clk),
+    .enable      (tri_ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (tri_pin_clk)
+  );
+
+  always_ff @(posedge tri_pin_clk) begin
+    tri_pin_lane_q <= tri_lane;
+    tri_pin_slot_q <= tri_slot;
+    tri_pin_beat_q <= tri_beat;
+    tri_pin_data_q <= tri_data;
+  end
+
+  assign tri_taken = tri_pin_valid_q && tri_ready_seen_q;
+  assign tri_ready = tri_ready_q;
+
+  // two-entry triangle buffer
+  logic [137:0] tri_pin_word;
+  logic [137:0] tri_buffer [2];
+  logic         tri_write_q;
+  logic         tri_read_q;
+  logic [1:0]   tri_count_q;
+  logic [1:0]   tri_count_next;
+  logic         tri_head_valid;
+  logic [137:0] tri_head;
+  logic [1:0]   tri_head_lane;
+  logic [3:0]   lane_tri_ready;
+  logic         tri_send;
+  logic         tri_push;
+  logic         tri_pop;
+
+  assign tri_pin_word = {tri_pin_lane_q, tri_pin_slot_q, tri_pin_beat_q, tri_pin_data_q};
+  assign tri_head_valid = (tri_count_q != 2'd0) || tri_taken;
+  assign tri_head = (tri_count_q != 2'd0) ? tri_buffer[tri_read_q] : tri_pin_word;
+  assign tri_head_lane = tri_head[137:136];
+  assign tri_send = tri_head_valid && lane_tri_ready[tri_head_lane];
+  assign tri_pop = tri_send && (tri_count_q != 2'd0);
+  assign tri_push = tri_taken && !(tri_send && (tri_count_q == 2'd0));
+  assign tri_count_next = tri_count_q + {1'b0, tri_push} - {1'b0, tri_pop};
+
+  for (genvar i = 0; i < 2; i++) begin : tri_entry
+    logic         entry_clk;
+    logic [137:0] word_q;
+
+    dms_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tri_push && (tri_write_q == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= tri_pin_word;
+    end
+
+    assign tri_buffer[i] = word_q;
+  end
+
+  // Ready is high only if the buffer can take the beat in the pin register,
+  // the beat on the pins now and one more, assuming nothing leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tri_write_q <= 1'b0;
+      tri_read_q <= 1'b0;
+      tri_count_q <= '0;
+      tri_ready_q <= 1'b0;
+    end else begin
+      tri_write_q <= tri_write_q ^ tri_push;
+      tri_read_q <= tri_read_q ^ tri_pop;
+      tri_count_q <= tri_count_next;
+      tri_ready_q <= ({1'b0, tri_count_next} + {2'b00, tri_ready_q}) <= 3'd1;
+    end
+  end
+
+  // core side wiring between units
+  logic [3:0]    invalidate_busy;
+  logic [3:0]    fill_busy;
+  logic [3:0]    hit_event;
+  logic [3:0]    miss_event;
+  logic          invalidate;
+  logic          err_event;
+  logic [3:0]    fill_req_valid;
+  logic [3:0]    fill_req_ready;
+  logic [139:0]  fill_req_addr;
+  logic [15:0]   fill_req_lw;
+  logic [3:0]    fill_beat_valid;
+  logic [1023:0] fill_beat_data;
+  logic [3:0]    fill_beat_credit;
+
+  // scan pin registers
+  // Top chain c runs through chain (c mod 4) of every tile of lane c/4. The
+  // top's own flops are stitched into these chains in the flow.
+  logic [15:0] scan_in_q;
+  logic [15:0] scan_out_q;
+  logic [15:0] scan_tail;
+
+  always_ff @(posedge clk) begin
+    scan_in_q <= scan_in;
+    scan_out_q <= scan_tail;
+  end
+
+  assign scan_out = scan_out_q;
+
+  // lanes
+  for (genvar k = 0; k < 4; k++) begin : lane
+    logic                   lane_rst_n_q;
+    logic                   tri_lane_valid;
+    logic                   load_mark_valid;
+    logic [TILES-1:0]       disp_valid;
+    logic [2*TILES-1:0]     disp_beat;
+    logic [192*TILES-1:0]   disp_data;
+    logic [TILES-1:0]       res_fire;
+    logic                   replay_valid;
+    logic [47:0]            replay_hit;
+    logic                   replay_ready;
+    logic                   credit_return;
+    logic                   slot_done_valid;
+    logic [5:0]             slot_done_slot;
+    logic                   miss_valid;
+    logic [1:0]             miss_tile;
+    logic [TILES-1:0]       req_valid;
+    logic [95*TILES-1:0]    req_data;
+    logic                   ret_valid;
+    logic                   ret_miss;
+    logic [255:0]           ret_data;
+    logic [TILES-1:0]       tile_res_valid;
+    logic [TILES-1:0]       tile_res_ready;
+    logic [216*TILES-1:0]   tile_res_data;
+    logic [4*TILES+3:0]     scan_chain;
+
+    always_ff @(posedge clk) begin
+      lane_rst_n_q <= rst_sync_n;
+    end
+
+    assign tri_lane_valid = tri_head_valid && (tri_head_lane == 2'(k));
+    assign load_mark_valid = tri_taken && (tri_pin_lane_q == 2'(k)) && (tri_pin_beat_q == 2'd0);
+
+    dms_lane_front #(
+      .TILES (TILES)
+    ) u_front (
+      .clk             (clk),
+      .rst_n           (lane_rst_n_q),
+      .scan_en         (scan_en),
+      .hit_valid       (hit_valid[k]),
+      .hit_ready       (hit_ready[k]),
+      .hit_data        (hit_data[48*k+47:48*k]),
+      .tri_valid       (tri_lane_valid),
+      .tri_ready       (lane_tri_ready[k]),
+      .tri_slot        (tri_head[135:130]),
+      .tri_beat        (tri_head[129:128]),
+      .tri_data        (tri_head[127:0]),
+      .load_mark_valid (load_mark_valid),
+      .load_mark_slot  (tri_pin_slot_q),
+      .disp_valid      (disp_valid),
+      .disp_beat       (disp_beat),
+      .disp_data       (disp_data),
+      .res_fire        (res_fire),
+      .replay_valid    (replay_valid),
+      .replay_hit      (replay_hit),
+      .replay_ready    (replay_ready),
+      .credit_return   (credit_return),
+      .slot_done_valid (slot_done_valid),
+      .slot_done_slot  (slot_done_slot),
+      .miss_valid      (miss_valid),
+      .miss_tile       (miss_tile)
+    );
+
+    dms_lane_cache #(
+      .TILES (TILES)
+    ) u_cache (
+      .clk              (clk),
+      .rst_n            (lane_rst_n_q),
+      .scan_en          (scan_en),
+      .req_valid        (req_valid),
+      .req_data         (req_data),
+      .ret_valid        (ret_valid),
+      .ret_miss         (ret_miss),
+      .ret_data         (ret_data),
+      .replay_valid     (replay_valid),
+      .replay_hit       (replay_hit),
+      .replay_ready     (replay_ready),
+      .credit_return    (credit_return),
+      .slot_done_valid  (slot_done_valid),
+      .slot_done_slot   (slot_done_slot),
+      .miss_valid       (miss_valid),
+      .miss_tile        (miss_tile),
+      .hit_event        (hit_event[k]),
+      .miss_event       (miss_event[k]),
+      .invalidate       (invalidate),
+      .invalidate_busy  (invalidate_busy[k]),
+      .fill_busy        (fill_busy[k]),
+      .fill_req_valid   (fill_req_valid[k]),
+      .fill_req_ready   (fill_req_ready[k]),
+      .fill_req_addr    (fill_req_addr[35*k+34:35*k]),
+      .fill_req_lw      (fill_req_lw[4*k+3:4*k]),
+      .fill_beat_valid  (fill_beat_valid[k]),
+      .fill_beat_data   (fill_beat_data[256*k+255:256*k]),
+      .fill_beat_credit (fill_beat_credit[k])
+    );
+
+    dms_lane_results #(
+      .TILES (TILES)
+    ) u_results (
+      .clk            (clk),
+      .rst_n          (lane_rst_n_q),
+      .scan_en        (scan_en),
+      .tile_res_valid (tile_res_valid),
+      .tile_res_ready (tile_res_ready),
+      .tile_res_data  (tile_res_data),
+      .res_valid      (res_valid[k]),
+      .res_ready      (res_ready[k]),
+      .res_data       (res_data[216*k+215:216*k]),
+      .res_fire       (res_fire)
+    );
+
+    assign scan_chain[3:0] = scan_in_q[4*k+3:4*k];
+
+    for (genvar t = 0; t < TILES; t++) begin : tile
+      logic tile_rst_n_q;
+
+      always_ff @(posedge clk) begin
+        tile_rst_n_q <= rst_sync_n;
+      end
+
+      dms_tile u_tile (
+        .clk        (clk),
+        .rst_n      (tile_rst_n_q),
+        .disp_valid (disp_valid[t]),
+        .disp_beat  (disp_beat[2*t+1:2*t]),
+        .disp_data  (disp_data[192*t+191:192*t]),
+        .ret_valid  (ret_valid),
+        .ret_miss   (ret_miss),
+        .ret_data   (ret_data),
+        .res_ready  (tile_res_ready[t]),
+        .scan_en    (scan_en),
+        .scan_in    (scan_chain[4*t+3:4*t]),
+        .req_valid  (req_valid[t]),
+        .req_data   (req_data[95*t+94:95*t]),
+        .res_valid  (tile_res_valid[t]),
+        .res_data   (tile_res_data[216*t+215:216*t]),
+        .scan_out   (scan_chain[4*t+7:4*t+4])
+      );
+    end
+
+    assign scan_tail[4*k+3:4*k] = scan_chain[4*TILES+3:4*TILES];
+  end
+
+  // AXI read manager
+  dms_axi_reader u_reader (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
+    .fill_req_valid   (fill_req_valid),
+    .fill_req_ready   (fill_req_ready),
+    .fill_req_addr    (fill_req_addr),
+    .fill_req_lw      (fill_req_lw),
+    .fill_beat_valid  (fill_beat_valid),
+    .fill_beat_data   (fill_beat_data),
+    .fill_beat_credit (fill_beat_credit),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_arid         (axi_arid),
+    .axi_arlen        (axi_arlen),
+    .axi_arsize       (axi_arsize),
+    .axi_arburst      (axi_arburst),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rid          (axi_rid),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .err_event        (err_event)
+  );
+
+  // registers
+  dms_regs #(
+    .TILES_PER_LANE (TILES)
+  ) u_regs (
+    .clk             (clk),
+    .rst_n           (rst_sync_n),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_sync_n),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .invalidate      (invalidate),
+    .invalidate_busy (invalidate_busy),
+    .fill_busy       (fill_busy),
+    .hit_event       (hit_event),
+    .miss_event      (miss_event),
+    .err_event       (err_event)
+  );
+
+endmodule

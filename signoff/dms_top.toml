@@ -1,0 +1,36 @@
+# dms_top: the control top with its SRAMs over the hardened tiles
+include = "signoff/dms_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/dms_top/synth/dms_top.synth.v"
+odb = "build/dms_top/final/dms_top.odb"
+gds = "build/dms_top/final/dms_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dms_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dms_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "dms_tile"
+lef = "build/dms_tile/views/dms_tile.lef"
+gds = "build/dms_tile/final/dms_tile.gds"
+lib = { slow = "build/dms_tile/views/dms_tile_ss.lib", fast = "build/dms_tile/views/dms_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+reason = "scan chains are stitched in the flow after global placement; the RTL ties scan_out to registers"

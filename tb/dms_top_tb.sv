@@ -1,0 +1,1062 @@
+// Self-checking testbench of dms_top
+
+module dms_top_tb;
+
+  import dms_tb_pkg::*;
+
+  localparam int QUIET_AFTER = 5;
+  localparam int STALL_LIMIT = 6000;
+
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [7:0] CTRL_ADDRESS = 8'h04;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h08;
+  localparam logic [7:0] CONFIG_ADDRESS = 8'h0C;
+  localparam logic [7:0] HIT_COUNT_ADDRESS = 8'h10;
+  localparam logic [7:0] MISS_COUNT_ADDRESS = 8'h20;
+  localparam logic [7:0] ERR_COUNT_ADDRESS = 8'h30;
+
+  // clocks and resets
+  real clk_period_ns = 1.0;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic core_active = 1'b0;
+  logic armed = 1'b0;
+
+  // ports
+  logic [3:0]   hit_valid;
+  logic [3:0]   hit_ready;
+  logic [191:0] hit_data;
+  logic         tri_valid;
+  logic         tri_ready;
+  logic [1:0]   tri_lane;
+  logic [5:0]   tri_slot;
+  logic [1:0]   tri_beat;
+  logic [127:0] tri_data;
+  logic [3:0]   res_valid;
+  logic [3:0]   res_ready;
+  logic [863:0] res_data;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [1:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic [15:0]  scan_out;
+
+  dms_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .hit_valid   (hit_valid),
+    .hit_ready   (hit_ready),
+    .hit_data    (hit_data),
+    .tri_valid   (tri_valid),
+    .tri_ready   (tri_ready),
+    .tri_lane    (tri_lane),
+    .tri_slot    (tri_slot),
+    .tri_beat    (tri_beat),
+    .tri_data    (tri_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .reg_req     (reg_req),
+    .reg_ack     (reg_ack),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (1'b0),
+    .scan_in     (16'h0000),
+    .scan_out    (scan_out),
+    .test_mode   (1'b0)
+  );
+
+  dms_tb_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arid    (axi_arid),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rid     (axi_rid),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  dms_tb_triangle_loader u_loader (
+    .clk       (clk),
+    .active    (core_active),
+    .tri_valid (tri_valid),
+    .tri_ready (tri_ready),
+    .tri_lane  (tri_lane),
+    .tri_slot  (tri_slot),
+    .tri_beat  (tri_beat),
+    .tri_data  (tri_data)
+  );
+
+  dms_tb_hit_driver u_hits (
+    .clk       (clk),
+    .active    (core_active),
+    .hit_valid (hit_valid),
+    .hit_ready (hit_ready),
+    .hit_data  (hit_data)
+  );
+
+  dms_tb_scoreboard u_scoreboard (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .armed     (armed),
+    .hit_valid (hit_valid),
+    .hit_ready (hit_ready),
+    .hit_data  (hit_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data)
+  );
+
+  dms_tb_register_driver u_registers (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // cfg_clk runs 0.26% slow so that its phase against clk drifts through every position
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #5.013 cfg_clk = ~cfg_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // run state
+  string test_name;
+  longint max_cycles = 60000;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int last_reset_length = 0;
+  int core_resets = 0;
+  int results_at_reset [LANES] = '{0, 0, 0, 0};
+  int beat_target = -1;
+  int beat_resets = 0;
+  int fill_beats [LANES] = '{0, 0, 0, 0};
+  logic cfg_ack_before = 1'b0;
+
+  // Every handshake output is low from the fourth edge of a core reset and for two edges after it.
+  always @(posedge clk) begin
+    bit quiet;
+    if (!rst_n) begin
+      core_low_edges = core_low_edges + 1;
+      core_high_edges = 0;
+      if (core_low_edges >= QUIET_AFTER) begin
+        armed <= 1'b1;
+      end
+    end else begin
+      if (core_low_edges > 0) begin
+        last_reset_length = core_low_edges;
+      end
+      core_low_edges = 0;
+      core_high_edges = core_high_edges + 1;
+    end
+    quiet = (!rst_n && core_low_edges >= QUIET_AFTER) ||
+            (rst_n && core_high_edges <= 2 && last_reset_length >= QUIET_AFTER);
+    if (quiet) begin
+      string when;
+      when = rst_n ? $sformatf("at edge %0d after a core reset", core_high_edges)
+                   : $sformatf("at edge %0d of a core reset", core_low_edges);
+      check(hit_ready == 4'b0000, $sformatf("hit_ready %b %s", hit_ready, when));
+      check(!tri_ready, $sformatf("tri_ready high %s", when));
+      check(res_valid == 4'b0000, $sformatf("res_valid %b %s", res_valid, when));
+      check(!axi_arvalid, $sformatf("axi_arvalid high %s", when));
+      check(!axi_rready, $sformatf("axi_rready high %s", when));
+    end
+  end
+
+  // no register access completes while the core has been in reset longer than a crossing takes
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n && reg_ack && !cfg_ack_before) begin
+      check(core_low_edges < 60, "reg_ack rose while the core was in reset");
+    end
+    cfg_ack_before <= reg_ack;
+  end
+
+  // fill beat counter, and the reset that lands after a chosen beat of a fill
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (fill_beats[id]) begin
+        fill_beats[id] = 0;
+      end
+    end else if (axi_rvalid && axi_rready) begin
+      int position;
+      position = fill_beats[axi_rid] % 16;
+      fill_beats[axi_rid]++;
+      last_progress = cycle;
+      if (beat_target == position) begin
+        rst_n <= 1'b0;
+        core_active <= 1'b0;
+        beat_target = -1;
+        beat_resets++;
+      end
+    end
+  end
+
+  // offered load during the workload window
+  bit measuring = 0;
+  int refused_cycles [LANES] = '{0, 0, 0, 0};
+  int idle_cycles [LANES] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (measuring) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        refused_cycles[lane] += (hit_valid[lane] && !hit_ready[lane]) ? 1 : 0;
+        idle_cycles[lane] += hit_valid[lane] ? 0 : 1;
+      end
+    end
+  end
+
+  // watchdog
+  task automatic dump_state();
+    int in_flight [LANES];
+    foreach (in_flight[lane]) begin
+      in_flight[lane] = 0;
+    end
+    foreach (flight[key]) begin
+      in_flight[key[30:29]]++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("  lane %0d: queued %0d, in flight %0d, accepted %0d, results %0d, hit_valid %b hit_ready %b res_valid %b",
+               lane, lane_queue[lane].size(), in_flight[lane], lane_accepted[lane], lane_results[lane],
+               hit_valid[lane], hit_ready[lane], res_valid[lane]);
+    end
+    for (int id = 0; id < LANES; id++) begin
+      $display("  axi id %0d: beats requested %0d, returned %0d", id, u_memory.beats_requested[id],
+               u_memory.beats_since_reset[id]);
+    end
+    $display("  triangle loader: record %0d beat %0d, %0d records queued, tri_valid %b tri_ready %b",
+             u_loader.record, u_loader.beat, record_queue.size(), tri_valid, tri_ready);
+  endtask
+
+  task automatic stop_run(string reason);
+    error(reason);
+    dump_state();
+    finish_run();
+  endtask
+
+  always @(posedge clk) begin
+    if (!finishing && cycle > max_cycles) begin
+      stop_run($sformatf("watchdog: test %s ran past %0d cycles", test_name, max_cycles));
+    end
+    if (!finishing && (!traffic_done() || !u_loader.idle()) && cycle - last_progress > STALL_LIMIT) begin
+      stop_run($sformatf("watchdog: no hit, result, triangle beat or R beat for %0d cycles with %0d hits outstanding",
+                         STALL_LIMIT, hits_enqueued - hits_finished));
+    end
+  end
+
+  // common steps
+  task automatic open_case(input string name, input bit second_hits, input bit second_records);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    clear_case();
+    u_memory.clear_image();
+    u_memory.load_image({folder, "mem.hex"});
+    load_records({folder, "tri.hex"}, 1);
+    load_hits({folder, "hits.hex"}, {folder, "expect.hex"}, 1);
+    if (second_records) begin
+      load_records({folder, "tri2.hex"}, 2);
+    end
+    if (second_hits) begin
+      load_hits({folder, "hits2.hex"}, {folder, "expect2.hex"}, 2);
+    end
+    $display("case %s: %0d records, %0d hits", name, record_total, hit_total);
+  endtask
+
+  task automatic power_on(input int core_length, input int cfg_length);
+    fork
+      begin
+        repeat (core_length - 1) @(posedge clk);
+        core_active <= 1'b1;
+        @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (cfg_length) @(posedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic load_records_first(input int phase);
+    enqueue_records(phase);
+    while (!u_loader.idle()) @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_traffic();
+    while (!traffic_done()) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // Called at a clk edge: rst_n is low from the next edge for length edges. Hits in flight are dropped
+  // once the ports are quiet and sent again after the reset, together with a repeated record so that
+  // the triangle port also sees a beat in the first cycle after reset.
+  task automatic core_reset(input int length);
+    rst_n <= 1'b0;
+    core_active <= 1'b0;
+    core_reset_tail(length);
+  endtask
+
+  task automatic core_reset_tail(input int length);
+    repeat (5) @(posedge clk);
+    drop_in_flight();
+    foreach (results_at_reset[lane]) begin
+      results_at_reset[lane] = lane_results[lane];
+    end
+    if (record_total > 0) begin
+      int record;
+      record = current_record[hit_lane[0]][slot_of_hit(hit_word[0])];
+      if (record >= 0 && record_started[record]) begin
+        record_queue.push_front(record);
+      end
+    end
+    repeat (length - 6) @(posedge clk);
+    core_active <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    core_resets++;
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    @(posedge cfg_clk);
+    u_registers.read(address, value);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    @(posedge cfg_clk);
+    u_registers.write(address, value);
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask,
+                            input string name);
+    @(posedge cfg_clk);
+    u_registers.expect_read(address, value, mask, name);
+  endtask
+
+  task automatic check_hit_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      register_expect(HIT_COUNT_ADDRESS + 8'(4 * lane), 32'(lane_results[lane] - results_at_reset[lane]), '1,
+                 $sformatf("HIT_COUNT[%0d]", lane));
+    end
+  endtask
+
+  task automatic invalidate_and_wait(output int polls, output bit seen_busy);
+    logic [31:0] status;
+    register_write(CTRL_ADDRESS, 32'h1);
+    polls = 0;
+    seen_busy = 0;
+    do begin
+      register_read(STATUS_ADDRESS, status);
+      polls++;
+      seen_busy |= status[0];
+    end while (status[0] && polls < 200);
+    check(!status[0], "INVALIDATE_BUSY stays high after 200 STATUS reads");
+  endtask
+
+  function automatic int phase_size(input int phase);
+    int total;
+    total = 0;
+    for (int hit = 0; hit < hit_total; hit++) begin
+      total += (hit_phase[hit] == phase) ? 1 : 0;
+    end
+    return total;
+  endfunction
+
+  function automatic int accepted_in_phase(input int phase);
+    int total;
+    total = 0;
+    for (int hit = 0; hit < hit_total; hit++) begin
+      total += (hit_phase[hit] == phase && (hit_state[hit] == HIT_IN_FLIGHT || hit_state[hit] == HIT_DONE)) ? 1 : 0;
+    end
+    return total;
+  endfunction
+
+  task automatic end_checks();
+    check(flight.size() == 0, $sformatf("%0d hits still in flight at the end", flight.size()));
+    for (int hit = 0; hit < hit_total; hit++) begin
+      if (hit_state[hit] == HIT_QUEUED || hit_state[hit] == HIT_IN_FLIGHT) begin
+        error($sformatf("hit %0d (lane %0d ray %h) has no result", hit, hit_lane[hit], ray_of_hit(hit_word[hit])));
+        break;
+      end
+    end
+    check(hits_lost == 0, $sformatf("%0d hits lost their record across a reset", hits_lost));
+    for (int id = 0; id < LANES; id++) begin
+      check(u_memory.outstanding(id) == 0, $sformatf("AXI id %0d has %0d beats outstanding at the end", id,
+                                                     u_memory.outstanding(id)));
+      check(u_memory.beats_requested[id] % 16 == 0,
+            $sformatf("AXI id %0d requested %0d beats since reset, not whole 16-beat fills", id,
+                      u_memory.beats_requested[id]));
+    end
+  endtask
+
+  task automatic finish_run();
+    finishing = 1;
+    $display("summary: %0d hits accepted, %0d results checked, %0d hits dropped by reset, %0d core resets, %0d register accesses",
+             accepted_total, results_total, hits_dropped, core_resets, u_registers.accesses);
+    $display("summary: %0d AR bursts (%0d split at 4 KB), %0d R beats, %0d cycles with an R beat held by axi_rready",
+             u_memory.bursts_total, u_memory.split_bursts, u_memory.beats_total, u_memory.held_beats);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks of %0d in test %s", errors, checks, test_name);
+    end
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_directed();
+    open_case("directed", 0, 0);
+    power_on(20, 10);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  task automatic run_random();
+    open_case("random", 0, 0);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 90;
+    u_memory.gap_percent = 20;
+    u_memory.interleave = 1;
+    u_memory.arready_percent = 60;
+    u_loader.gap_percent = 30;
+    u_hits.gap_percent = 30;
+    u_scoreboard.ready_percent = 60;
+    power_on(20, 10);
+    enqueue_records(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  task automatic run_thrash();
+    open_case("thrash", 0, 0);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.sticky = 1;
+    u_memory.stall_period = 500;
+    u_memory.stall_length = 250;
+    u_scoreboard.ready_percent = 90;
+    power_on(20, 10);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+    check(u_memory.held_beats > 0, "thrash: axi_rready never held back an R beat");
+  endtask
+
+  task automatic run_edges();
+    open_case("edges", 0, 0);
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 100;
+    u_memory.gap_percent = 10;
+    power_on(20, 10);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+    wait_traffic();
+    end_checks();
+    check(u_memory.split_bursts > 0, "edges: no fill was split at a 4 KB boundary");
+  endtask
+
+  task automatic run_coldhot();
+    longint first_beat;
+    longint window_open;
+    open_case("coldhot", 0, 0);
+    u_memory.latency_min = 220;
+    u_memory.latency_max = 220;
+    power_on(20, 10);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+    window_open = cycle;
+    while (u_memory.beats_total == 0 && !traffic_done()) @(posedge clk);
+    first_beat = cycle;
+    $display("coldhot: %0d hits accepted in the %0d cycles before the first fill beat returned", lane_accepted[0],
+             first_beat - window_open);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  task automatic run_reload();
+    int waiting_at_reload [LANES];
+    bit noted [LANES];
+    open_case("reload", 1, 1);
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 200;
+    u_loader.gap_min = 2;
+    u_loader.gap_max = 5;
+    power_on(20, 10);
+    foreach (noted[lane]) begin
+      noted[lane] = 0;
+      waiting_at_reload[lane] = 0;
+    end
+    enqueue_records(1);
+    enqueue_records(2);
+    phase_enabled[1] = 1;
+    phase_enabled[2] = 1;
+    enqueue_hits(1, MAX_HITS);
+    enqueue_hits(2, MAX_HITS);
+    while (!traffic_done()) begin
+      @(posedge clk);
+      if (tri_valid && tri_beat == 2'd0 && u_loader.record >= 0 && record_phase[u_loader.record] == 2 &&
+          !noted[tri_lane]) begin
+        noted[tri_lane] = 1;
+        foreach (flight[key]) begin
+          if (key[30:29] == tri_lane && hit_phase[flight[key]] == 1 &&
+              slot_of_hit(hit_word[flight[key]]) == tri_slot) begin
+            waiting_at_reload[tri_lane]++;
+          end
+        end
+      end
+    end
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("reload: lane %0d had %0d hits on the old record in flight when beat 0 was offered", lane,
+               waiting_at_reload[lane]);
+    end
+    check(waiting_at_reload.sum() > 0, "reload: no reload was offered while hits on its old record were in flight");
+    end_checks();
+  endtask
+
+  task automatic run_invalidate();
+    int polls;
+    bit seen_busy;
+    bit filling;
+    longint write_cycle;
+    longint started;
+    logic [31:0] status;
+    open_case("invalidate", 1, 0);
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 60;
+    power_on(20, 10);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+
+    // Slots 0 to 3 finish first. The slot 4 and 5 hits then go out against slow fills, so that the
+    // invalidate finds those fills in flight.
+    enqueue_slots(1, 0, 3);
+    wait_traffic();
+    u_memory.latency_min = 600;
+    u_memory.latency_max = 600;
+    enqueue_slots(1, 4, 5);
+    started = cycle;
+    forever begin
+      int outstanding;
+      outstanding = 0;
+      for (int id = 0; id < LANES; id++) begin
+        outstanding += u_memory.outstanding(id) > 0 ? 1 : 0;
+      end
+      if (outstanding == LANES || cycle - started > 300) begin
+        break;
+      end
+      @(posedge clk);
+    end
+
+    // rewrite memory and invalidate while slot 4 and 5 fills are outstanding
+    filling = 0;
+    for (int id = 0; id < LANES; id++) begin
+      filling |= u_memory.outstanding(id) > 0;
+    end
+    check(filling, "invalidate: no fill was in flight when the invalidate was written");
+    u_memory.load_image("tests/cases/invalidate/mem2.hex");
+    write_cycle = cycle;
+    register_write(CTRL_ADDRESS, 32'h1);
+    register_read(STATUS_ADDRESS, status);
+    for (int id = 0; id < LANES; id++) begin
+      if (u_memory.outstanding(id) > 0 && u_memory.busy_since[id] <= write_cycle) begin
+        check(status[0], $sformatf("INVALIDATE_BUSY is low while lane %0d still fills from before the invalidate", id));
+      end
+    end
+
+    // a second invalidate while the first is still busy
+    register_write(CTRL_ADDRESS, 32'h1);
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 60;
+    register_read(STATUS_ADDRESS, status);
+    polls = 1;
+    while (status[0] && polls < 200) begin
+      register_read(STATUS_ADDRESS, status);
+      polls++;
+    end
+    check(!status[0], "INVALIDATE_BUSY stays high after 200 STATUS reads");
+    $display("invalidate: INVALIDATE_BUSY fell after %0d STATUS reads", polls);
+
+    // phase 2 on the new memory, with another invalidate while its hits are in flight
+    phase_enabled[2] = 1;
+    enqueue_hits(2, MAX_HITS);
+    while (accepted_in_phase(2) < phase_size(2) / 2 && !traffic_done()) @(posedge clk);
+    invalidate_and_wait(polls, seen_busy);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    int accepted_start;
+    int accepted_end;
+    int rate;
+    int beats_start;
+    logic [31:0] configuration;
+    open_case("workload", 0, 0);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    power_on(20, 10);
+    register_read(CONFIG_ADDRESS, configuration);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+
+    // steady window: from the end of the warm-up fills to the first lane that runs out of hits
+    forever begin
+      bit ready;
+      ready = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready &= lane_accepted[lane] >= 600;
+      end
+      for (int id = 0; id < LANES; id++) begin
+        ready &= u_memory.outstanding(id) == 0;
+      end
+      if (ready) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    window_start = cycle;
+    accepted_start = accepted_total;
+    beats_start = u_memory.beats_total;
+    measuring = 1;
+    forever begin
+      bit empty;
+      empty = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        empty |= lane_queue[lane].size() == 0;
+      end
+      if (empty) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    window_end = cycle;
+    accepted_end = accepted_total;
+    measuring = 0;
+    rate = int'((longint'(accepted_end - accepted_start) * 1000) / (window_end - window_start));
+    $display("workload: %0d tiles per lane, %0d hits in a %0d-cycle window, %0d R beats in the window",
+             configuration[3:0], accepted_end - accepted_start, window_end - window_start,
+             u_memory.beats_total - beats_start);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("workload: lane %0d, %0d cycles with a hit offered and not taken, %0d cycles with no hit offered",
+               lane, refused_cycles[lane], idle_cycles[lane]);
+    end
+    check(window_end - window_start >= 2000, "workload: the steady window is shorter than 2000 cycles");
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+    $display("FIGURE hits_per_kcycle %0d", rate);
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] value;
+    int polls;
+    bit seen_busy;
+    int fills [LANES];
+    int status_checks;
+    logic [7:0] unmapped [8] = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h7C, 8'h80, 8'hC4, 8'hFC};
+    open_case("directed", 0, 0);
+
+    // a read in the first cfg_clk cycle after reset
+    fork
+      begin
+        repeat (19) @(posedge clk);
+        core_active <= 1'b1;
+        @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (10) @(posedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+        u_registers.expect_read(ID_ADDRESS, ID_VALUE, '1, "ID");
+      end
+    join
+
+    // every register after reset
+    register_expect(ID_ADDRESS, ID_VALUE, '1, "ID");
+    register_expect(8'h01, ID_VALUE, '1, "ID at byte offset 1");
+    register_expect(8'h03, ID_VALUE, '1, "ID at byte offset 3");
+    register_expect(CTRL_ADDRESS, 32'h0, '1, "CTRL");
+    register_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS");
+    register_read(CONFIG_ADDRESS, value);
+    check((value[3:0] == 4'd3 || value[3:0] == 4'd4) && value[7:4] == 4'd4 && value[15:8] == 8'd16 &&
+          value[23:16] == 8'd11 && value[31:24] == 8'd0,
+          $sformatf("CONFIG reads %h: tiles per lane 3 or 4, 4 lanes, Q 16 and E 11 expected", value));
+    register_expect(8'h0E, value, '1, "CONFIG at byte offset 2");
+    for (int lane = 0; lane < LANES; lane++) begin
+      register_expect(HIT_COUNT_ADDRESS + 8'(4 * lane), 32'h0, '1, $sformatf("HIT_COUNT[%0d] after reset", lane));
+      register_expect(MISS_COUNT_ADDRESS + 8'(4 * lane), 32'h0, '1, $sformatf("MISS_COUNT[%0d] after reset", lane));
+    end
+    register_expect(ERR_COUNT_ADDRESS, 32'h0, '1, "ERR_COUNT after reset");
+    foreach (unmapped[n]) begin
+      register_expect(unmapped[n], 32'h0, '1, "an unmapped address");
+    end
+
+    // writes to read-only and unmapped addresses change nothing
+    register_write(ID_ADDRESS, 32'hFFFF_FFFF);
+    register_write(CONFIG_ADDRESS, 32'h0);
+    register_write(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    register_write(8'h44, 32'hFFFF_FFFF);
+    register_write(CTRL_ADDRESS, 32'hFFFF_FFFE);
+    register_expect(ID_ADDRESS, ID_VALUE, '1, "ID after a write");
+    register_expect(CONFIG_ADDRESS, value, '1, "CONFIG after a write");
+    register_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after a write");
+    register_expect(8'h44, 32'h0, '1, "an unmapped address after a write");
+
+    // traffic with slow fills and error responses, STATUS read while it runs
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 150;
+    u_memory.error_every = 23;
+    u_memory.error_budget = 9;
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+    status_checks = 0;
+    while (!traffic_done()) begin
+      register_read(STATUS_ADDRESS, value);
+      for (int id = 0; id < LANES; id++) begin
+        if (u_memory.busy_since[id] + 40 <= u_registers.request_cycle) begin
+          status_checks++;
+          check(value[4 + id], $sformatf("STATUS %h: lane %0d fill bit low while its fill was outstanding", value, id));
+        end
+      end
+    end
+    check(status_checks > 0, "regs: no STATUS read fell inside a fill");
+    wait_traffic();
+    end_checks();
+
+    // counters against the traffic
+    check_hit_counters();
+    for (int id = 0; id < LANES; id++) begin
+      fills[id] = u_memory.beats_requested[id] / 16;
+      register_read(MISS_COUNT_ADDRESS + 8'(4 * id), value);
+      check(value >= 32'(fills[id]) && (fills[id] == 0 || value > 0),
+            $sformatf("MISS_COUNT[%0d] reads %0d with %0d fills", id, value, fills[id]));
+    end
+    register_expect(ERR_COUNT_ADDRESS, 32'(u_memory.errors_sent), '1, "ERR_COUNT");
+    check(u_memory.errors_sent == 9, $sformatf("regs: %0d error responses sent, 9 planned", u_memory.errors_sent));
+    register_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS when idle");
+
+    // write clears one counter and leaves the others
+    register_write(HIT_COUNT_ADDRESS, 32'h1234_5678);
+    register_expect(HIT_COUNT_ADDRESS, 32'h0, '1, "HIT_COUNT[0] after a write");
+    register_expect(HIT_COUNT_ADDRESS + 8'h4, 32'(lane_results[1]), '1, "HIT_COUNT[1] after HIT_COUNT[0] was cleared");
+    for (int lane = 0; lane < LANES; lane++) begin
+      register_write(HIT_COUNT_ADDRESS + 8'(4 * lane), 32'h0);
+      register_write(MISS_COUNT_ADDRESS + 8'(4 * lane), 32'hFFFF_FFFF);
+    end
+    register_write(ERR_COUNT_ADDRESS, 32'h1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      register_expect(HIT_COUNT_ADDRESS + 8'(4 * lane), 32'h0, '1, $sformatf("HIT_COUNT[%0d] after a write", lane));
+      register_expect(MISS_COUNT_ADDRESS + 8'(4 * lane), 32'h0, '1, $sformatf("MISS_COUNT[%0d] after a write", lane));
+    end
+    register_expect(ERR_COUNT_ADDRESS, 32'h0, '1, "ERR_COUNT after a write");
+
+    // an invalidate empties the caches, so the same hits miss again
+    invalidate_and_wait(polls, seen_busy);
+    register_expect(CTRL_ADDRESS, 32'h0, '1, "CTRL after the invalidate");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    u_memory.error_every = 0;
+    foreach (results_at_reset[lane]) begin
+      results_at_reset[lane] = lane_results[lane];
+    end
+    enqueue_hits(1, 30);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      register_read(MISS_COUNT_ADDRESS + 8'(4 * lane), value);
+      check(value > 0, $sformatf("MISS_COUNT[%0d] is 0 after an invalidate and new hits", lane));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit completed;
+    open_case("random", 0, 0);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.gap_percent = 15;
+    power_on(20, 10);
+    enqueue_records(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+
+    // a long reset while triangles load, with a register read that waits for the core
+    wait_cycles(120);
+    fork
+      core_reset(200);
+      begin
+        wait_cycles(10);
+        @(posedge cfg_clk);
+        u_registers.access(0, ID_ADDRESS, '0, value, completed);
+        check(completed && value == ID_VALUE, $sformatf("ID read across a core reset returned %h", value));
+      end
+    join
+
+    // a reset after each beat position of a fill
+    for (int position = 0; position < 16; position++) begin
+      longint started;
+      int resets_before;
+      resets_before = beat_resets;
+      beat_target = position;
+      started = cycle;
+      while (beat_resets == resets_before && cycle - started < 5000) @(posedge clk);
+      if (beat_resets == resets_before) begin
+        beat_target = -1;
+        error($sformatf("core_reset: no fill beat %0d seen", position));
+        break;
+      end
+      core_reset_tail(10);
+      if (position % 4 == 3) begin
+        @(posedge cfg_clk);
+        u_registers.expect_read(ID_ADDRESS, ID_VALUE, '1, "ID after a core reset");
+      end
+    end
+
+    // a reset with traffic at random points
+    for (int n = 0; n < 3; n++) begin
+      wait_cycles(int'($urandom_range(150, 20)));
+      core_reset(12);
+    end
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  task automatic cfg_reset_pulse(input int length);
+    cfg_rst_n <= 1'b0;
+    repeat (length) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    bit completed;
+    open_case("directed", 0, 0);
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 50;
+    power_on(20, 10);
+    load_records_first(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+
+    // idle port, then a read in the first cycle after the reset
+    wait_cycles(100);
+    @(posedge cfg_clk);
+    cfg_reset_pulse(12);
+    u_registers.expect_read(ID_ADDRESS, ID_VALUE, '1, "ID in the first cycle after cfg reset");
+
+    // during a read and during a write, at several points of the handshake
+    for (int point = 0; point < 10; point++) begin
+      bit write;
+      write = point % 3 == 2;
+      fork
+        begin
+          @(posedge cfg_clk);
+          u_registers.access(write, write ? MISS_COUNT_ADDRESS + 8'hC : ID_ADDRESS, '0, value, completed);
+          if (completed && !write) begin
+            check(value == ID_VALUE, $sformatf("ID read cut by cfg reset returned %h", value));
+          end
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (point) @(posedge cfg_clk);
+          cfg_reset_pulse(10);
+        end
+      join
+      u_registers.expect_read(ID_ADDRESS, ID_VALUE, '1, "ID in the first cycle after cfg reset");
+    end
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] value;
+    bit completed;
+    int handshake;
+    open_case("random", 0, 0);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 40;
+    u_memory.gap_percent = 10;
+    u_hits.gap_percent = 10;
+    power_on(8, 8);
+    enqueue_records(1);
+    phase_enabled[1] = 1;
+    enqueue_hits(1, MAX_HITS);
+
+    // handshake length in cfg_clk edges
+    @(posedge cfg_clk);
+    u_registers.expect_read(ID_ADDRESS, ID_VALUE, '1, "ID");
+    handshake = u_registers.request_edges + u_registers.release_edges + 1;
+    $display("reset_min: a register read takes %0d cfg_clk edges", handshake);
+
+    // rst_n alone in each clk cycle of a register handshake
+    for (int point = 0; point < 10 * handshake + 10; point++) begin
+      bit write;
+      write = point % 2 == 1;
+      fork
+        begin
+          @(posedge cfg_clk);
+          u_registers.access(write, write ? ERR_COUNT_ADDRESS : ID_ADDRESS, '0, value, completed);
+          check(completed, "a register access cut by a core reset did not complete");
+          if (!write) begin
+            check(value == ID_VALUE, $sformatf("ID read cut by a core reset returned %h", value));
+          end
+        end
+        begin
+          @(posedge cfg_clk);
+          @(posedge clk);
+          repeat (point) @(posedge clk);
+          core_reset(8);
+        end
+      join
+    end
+
+    // cfg_rst_n alone, and both together, in each cfg_clk cycle of a handshake
+    for (int both = 0; both < 2; both++) begin
+      for (int point = 0; point <= handshake; point++) begin
+        fork
+          begin
+            @(posedge cfg_clk);
+            u_registers.access(point % 2 == 1, point % 2 == 1 ? ERR_COUNT_ADDRESS : ID_ADDRESS, '0, value, completed);
+          end
+          begin
+            @(posedge cfg_clk);
+            repeat (point) @(posedge cfg_clk);
+            fork
+              cfg_reset_pulse(8);
+              if (both == 1) begin
+                @(posedge clk);
+                core_reset(8);
+              end
+            join
+          end
+        join
+        @(posedge cfg_clk);
+        u_registers.expect_read(ID_ADDRESS, ID_VALUE, '1, "ID after a minimum reset");
+      end
+    end
+
+    // both together from a random point of the traffic
+    for (int n = 0; n < 4; n++) begin
+      wait_cycles(int'($urandom_range(200, 10)));
+      fork
+        begin
+          @(posedge cfg_clk);
+          cfg_reset_pulse(8);
+        end
+        core_reset(8);
+      join
+    end
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  initial begin
+    clear_case();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    case (test_name)
+      "directed": run_directed();
+      "random": run_random();
+      "thrash": run_thrash();
+      "edges": run_edges();
+      "coldhot": run_coldhot();
+      "reload": run_reload();
+      "invalidate": run_invalidate();
+      "regs": run_regs();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "reset_min": run_reset_min();
+      "workload": run_workload();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
