@@ -7,6 +7,15 @@ synth = "build/dms_tile/synth/dms_tile.synth.v"
 odb = "build/dms_tile/final/dms_tile.odb"
 gds = "build/dms_tile/final/dms_tile.gds"
 
+# Tile ports have a register at the pin on both sides of the boundary, and the
+# top's wire between them takes 700 ps of the cycle.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dms_tile.func.sdc"]
