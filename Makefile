@@ -30,8 +30,25 @@ early: tile-place top-synth
 	signoff run signoff/dms_tile.toml -j $(JOBS) --early build/dms_tile/place/dms_tile.odb --out build/signoff/early_tile
 	signoff run signoff/dms_top.toml -j $(JOBS) --early build/dms_top/synth/dms_top.synth.v --out build/signoff/early_top
 
-# the command CI runs
+# the command CI runs; the top's floorplan is checked on its power-grid database
+test: TOP_CHECK_STAGE = pdn
 test: model-test function early check-floorplan
 
 clean:
 	rm -rf build/*
+
+# layout pictures for the README and runs/
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(LEF_DIR)/asap7sc7p5t_DFFHQNV2X.lef $(LEF_DIR)/fakeram7_64x256.lef $(LEF_DIR)/fakeram_256x64.lef
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	for level in dms_tile dms_top; do \
+	  printf 'read_db build/%s/place/%s.odb\nwrite_def build/pictures/%s.def\n' $$level $$level $$level > build/pictures/$$level.tcl; \
+	  $(OPENROAD) build/pictures/$$level.tcl > build/pictures/$$level.log 2>&1; \
+	done
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_tile.def runs/dms_tile_place.png 1200 $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_top.def runs/dms_top_place.png 1000 $(PICTURE_LEFS) build/dms_tile/views/dms_tile.lef

@@ -28,9 +28,50 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "dms_tile"
 lef = "build/dms_tile/views/dms_tile.lef"
 gds = "build/dms_tile/final/dms_tile.gds"
-lib = { slow = "build/dms_tile/views/dms_tile_ss.lib", fast = "build/dms_tile/views/dms_tile_ff.lib" }
+lib = { slow = "build/dms_tile/views/dms_tile_ss.lib", fast = "build/dms_tile/views/dms_tile_ff.lib", typical = "build/dms_tile/views/dms_tile_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 reason = "scan chains are stitched in the flow after global placement; the RTL ties scan_out to registers"
+
+# scan and test ports, from the tester through the chip's own pipeline
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.5]
+
+# in scan shift the functional ports keep their functional budgets
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

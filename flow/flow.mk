@@ -1,0 +1,112 @@
+# Physical design stages. A stage's stamp is named after a hash of its inputs'
+# content and of the stage before it, so a stage runs again only when the
+# content of something it reads has changed, whatever the file dates say.
+
+OPENROAD ?= openroad -exit -no_init
+YOSYS ?= yosys
+FLOW_THREADS ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+TILE_RTL_FILES ?= $(sort $(wildcard rtl/dms_clock_gate.sv rtl/dms_prefix_*.sv rtl/dms_tile*.sv))
+
+hash = $(shell cat $(2) | sha1sum | { read sum rest; echo "$(1)" $$sum; } | sha1sum | cut -c1-16)
+flow_env = DESIGN=$(1) FLOW_OUT=build/$(1) FLOW_BLOCKS=build FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+stamp = build/$(1)/$(2)/stamp.$(3)
+
+# run one stage: design, stage, command; the log is kept beside the outputs
+define run_stage
+	mkdir -p build/$(1)/$(2)
+	rm -f build/$(1)/$(2)/stamp.*
+	$(call flow_env,$(1)) $(3) > build/$(1)/$(2)/$(1).$(2).log 2>&1 \
+	  || { tail -n 40 build/$(1)/$(2)/$(1).$(2).log; exit 1; }
+	touch $@
+endef
+
+common_tcl := flow/platform.tcl flow/load.tcl
+
+# logic tile
+tile_synth_hash := $(call hash,,$(TILE_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/settings/dms_tile.tcl)
+tile_floorplan_hash := $(call hash,$(tile_synth_hash),$(common_tcl) flow/floorplan.tcl flow/tile_pins.tcl flow/tile_slots.tcl flow/scan_swap.tcl)
+tile_pdn_hash := $(call hash,$(tile_floorplan_hash),$(common_tcl) flow/pdn.tcl)
+tile_place_hash := $(call hash,$(tile_pdn_hash),$(common_tcl) flow/place.tcl constraints/dms_tile.func.sdc)
+tile_views_hash := $(call hash,$(tile_place_hash),$(common_tcl) flow/abstract.tcl)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-views
+tile-synth: $(call stamp,dms_tile,synth,$(tile_synth_hash))
+tile-floorplan: $(call stamp,dms_tile,floorplan,$(tile_floorplan_hash))
+tile-pdn: $(call stamp,dms_tile,pdn,$(tile_pdn_hash))
+tile-place: $(call stamp,dms_tile,place,$(tile_place_hash))
+tile-views: $(call stamp,dms_tile,views,$(tile_views_hash))
+
+$(call stamp,dms_tile,synth,$(tile_synth_hash)):
+	$(call run_stage,dms_tile,synth,FLOW_RTL="$(TILE_RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+$(call stamp,dms_tile,floorplan,$(tile_floorplan_hash)): $(call stamp,dms_tile,synth,$(tile_synth_hash))
+	$(call run_stage,dms_tile,floorplan,$(OPENROAD) flow/floorplan.tcl)
+$(call stamp,dms_tile,pdn,$(tile_pdn_hash)): $(call stamp,dms_tile,floorplan,$(tile_floorplan_hash))
+	$(call run_stage,dms_tile,pdn,$(OPENROAD) flow/pdn.tcl)
+$(call stamp,dms_tile,place,$(tile_place_hash)): $(call stamp,dms_tile,pdn,$(tile_pdn_hash))
+	$(call run_stage,dms_tile,place,$(OPENROAD) flow/place.tcl)
+
+# The views run one after another, each in a session with one corner.
+$(call stamp,dms_tile,views,$(tile_views_hash)): $(call stamp,dms_tile,place,$(tile_place_hash))
+	mkdir -p build/dms_tile/views
+	rm -f build/dms_tile/views/stamp.*
+	for view in lef ss ff tt; do \
+	  $(call flow_env,dms_tile) FLOW_VIEW=$$view $(OPENROAD) flow/abstract.tcl \
+	    > build/dms_tile/views/dms_tile.views_$$view.log 2>&1 \
+	    || { tail -n 40 build/dms_tile/views/dms_tile.views_$$view.log; exit 1; }; \
+	done
+	touch $@
+
+# top level, with the tile as a hardened macro
+top_synth_hash := $(call hash,,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/settings/dms_top.tcl)
+top_floorplan_hash := $(call hash,$(top_synth_hash) $(tile_views_hash),$(common_tcl) flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl)
+top_pdn_hash := $(call hash,$(top_floorplan_hash),$(common_tcl) flow/pdn.tcl flow/top_pdn.tcl)
+top_place_hash := $(call hash,$(top_pdn_hash),$(common_tcl) flow/place.tcl constraints/dms_top.func.sdc)
+
+.PHONY: top-synth top-floorplan top-pdn top-place
+top-synth: $(call stamp,dms_top,synth,$(top_synth_hash))
+top-floorplan: $(call stamp,dms_top,floorplan,$(top_floorplan_hash))
+top-pdn: $(call stamp,dms_top,pdn,$(top_pdn_hash))
+top-place: $(call stamp,dms_top,place,$(top_place_hash))
+
+$(call stamp,dms_top,synth,$(top_synth_hash)):
+	$(call run_stage,dms_top,synth,FLOW_RTL="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+$(call stamp,dms_top,floorplan,$(top_floorplan_hash)): $(call stamp,dms_top,synth,$(top_synth_hash)) $(call stamp,dms_tile,views,$(tile_views_hash))
+	$(call run_stage,dms_top,floorplan,$(OPENROAD) flow/floorplan.tcl)
+$(call stamp,dms_top,pdn,$(top_pdn_hash)): $(call stamp,dms_top,floorplan,$(top_floorplan_hash))
+	$(call run_stage,dms_top,pdn,$(OPENROAD) flow/pdn.tcl)
+$(call stamp,dms_top,place,$(top_place_hash)): $(call stamp,dms_top,pdn,$(top_pdn_hash))
+	$(call run_stage,dms_top,place,$(OPENROAD) flow/place.tcl)
+
+# floorplan and scan targets on the placed databases
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
+check-floorplan: check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+check-floorplan-tile: tile-place
+	$(call flow_env,dms_tile) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The top's pins, macros, keep-out and chains are all set by its power grid
+# stage, so TOP_CHECK_STAGE=pdn gives a quicker check than the placed top.
+TOP_CHECK_STAGE ?= place
+check-floorplan-top: top-$(TOP_CHECK_STAGE)
+	$(call flow_env,dms_top) FLOW_CHECK_DB=build/dms_top/$(TOP_CHECK_STAGE)/dms_top.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must refuse a tile whose first data input was moved to the south
+# edge and whose first slot register was moved away from its slot.
+check-floorplan-bad: tile-place
+	mkdir -p build/flow/bad
+	printf '%s\n' 'read_db build/dms_tile/place/dms_tile.odb' \
+	  'place_pin -pin_name {disp_data[0]} -layer M5 -location {20 0} -pin_size {0.024 0.192} -force_to_die_boundary' \
+	  'set inst [[ord::get_db_block] findInst [lindex [split [exec head -n 1 build/dms_tile/floorplan/slots.txt]] 0]]' \
+	  'lassign [$$inst getLocation] x y' \
+	  '$$inst setPlacementStatus PLACED' \
+	  '$$inst setLocation [expr {$$x + 5400}] $$y' \
+	  'write_db build/flow/bad/dms_tile.odb' > build/flow/bad/make_bad.tcl
+	$(OPENROAD) build/flow/bad/make_bad.tcl > build/flow/bad/make_bad.log 2>&1
+	if $(call flow_env,dms_tile) FLOW_CHECK_DB=build/flow/bad/dms_tile.odb \
+	     $(OPENROAD) scripts/check_floorplan.tcl > build/flow/bad/check.log 2>&1; then \
+	  cat build/flow/bad/check.log; echo "floorplan check passed a bad tile"; exit 1; \
+	else \
+	  grep FAIL build/flow/bad/check.log; echo "floorplan check refused the bad tile, as it must"; \
+	fi

@@ -1,0 +1,38 @@
+# Control top with twelve hardened tiles and 24 SRAMs
+
+# synthesis
+set top_module dms_top
+set clock_period 1000
+set synth_blackboxes {dms_tile}
+set synth_macros {fakeram7_64x256 fakeram_256x64}
+set slvt_share_max 0.25
+
+# floorplan
+set pin_layer_horizontal M6
+set pin_layer_vertical M7
+set min_signal_layer M2
+set max_signal_layer M7
+set max_supply_layer M9
+set scan_chains {clk 15 cfg_clk 1}
+
+# Lane groups, west to east: triangle table pair (pins east), lane logic
+# strip, bank column (pins west), repeater channel, tile stack
+set core_margin 5.4
+set strip_width 14.0
+set repeater_channel 10.0
+set tile_channel 10.0
+set half_gap 10.0
+set east_drop 40.0
+set keepout_size 40.0
+set stack_gap 0.54
+
+# power grid: rails, M5 and M6 stripes over standard cells, M8 and M9 mesh
+set rail_width 0.018
+set cell_stripe_width {M5 0.12 M6 0.288}
+set cell_stripe_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 21.6
+set sram_stripe_pitch 4.32
+
+# placement
+set place_density 0.60
