@@ -133,6 +133,7 @@ module dms_lane_cache #(
   logic       victim_found;
   logic       victim_from_valid;
   logic [3:0] victim_slot;
+  logic [SLOTS-1:0] victim_onehot;
   logic [3:0] round_robin_q;
 
   dms_lane_cache_victim #(
@@ -144,7 +145,8 @@ module dms_lane_cache #(
     .pointer      (round_robin_q),
     .found        (victim_found),
     .from_valid   (victim_from_valid),
-    .slot         (victim_slot)
+    .slot         (victim_slot),
+    .onehot       (victim_onehot)
   );
 
   // outcome at the tag stage
@@ -155,12 +157,18 @@ module dms_lane_cache #(
   logic       allocate;
   logic       enqueue_has_slot;
   logic [3:0] enqueue_slot;
+  logic [SLOTS-1:0] enqueue_hold;
+  logic [SLOTS-1:0] allocate_slot;
 
   assign fetch_hit = request_valid_q && match_valid && !fill_beat_valid;
   assign fetch_miss = request_valid_q && !fetch_hit;
-  assign allocate = fetch_miss && !match_any && victim_found;
+  assign allocate = request_valid_q && !match_any && victim_found;
   assign enqueue_has_slot = match_any || victim_found;
   assign enqueue_slot = match_any ? match_slot : victim_slot;
+
+  // one-hot forms keep the slot encoder out of the counter and tag updates
+  assign allocate_slot = allocate ? victim_onehot : '0;
+  assign enqueue_hold = fetch_miss ? (match | allocate_slot) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,6 +194,7 @@ module dms_lane_cache #(
     .enqueue_hit      (request_hit_q),
     .enqueue_has_slot (enqueue_has_slot),
     .enqueue_slot     (enqueue_slot),
+    .enqueue_hold     (enqueue_hold),
     .slot_filling     (slot_filling_q),
     .slot_locked      (slot_locked),
     .arrive_held      (arrive_held),
@@ -266,7 +275,7 @@ module dms_lane_cache #(
         slot_filling_next[s] = 1'b0;
         slot_stale_next[s] = 1'b0;
       end
-      if (allocate && (victim_slot == 4'(s))) begin
+      if (allocate_slot[s]) begin
         slot_valid_next[s] = 1'b0;
         slot_filling_next[s] = 1'b1;
         slot_stale_next[s] = 1'b0;
@@ -288,7 +297,7 @@ module dms_lane_cache #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : tags
     always_ff @(posedge clk) begin
-      if (allocate && (victim_slot == 4'(s))) begin
+      if (allocate_slot[s]) begin
         slot_tag_q[s] <= request_tag_q;
         slot_lw_q[s] <= request_lw_q;
       end
@@ -313,7 +322,7 @@ module dms_lane_cache #(
     end else begin
       drain_q <= drain_next;
       invalidate_busy <= (slot_stale_next != '0) || (drain_next != 3'd0);
-      fill_busy <= slot_filling_next != '0;
+      fill_busy <= slot_filling_q != '0;
     end
   end
 

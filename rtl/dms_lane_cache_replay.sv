@@ -1,10 +1,8 @@
-// Replay queue of the lane cache.
-// Missed hits wait here in order, each tied to the cache slot it needs. The
-// oldest waiting entry is offered to the front once its slot is no longer
-// filling. An offered entry keeps its place and its hold on the slot until
-// the replay's own fetch reaches the tags, so the slot cannot be chosen as a
-// victim while the replay is on its way. Replays reach the tags in the order
-// they were taken, so only the oldest taken entry is compared.
+// Replay queue of the lane cache. Missed hits wait here in order, each tied
+// to the slot it needs, and the oldest is offered to the front once that
+// slot is no longer filling. A taken entry keeps its place and holds its
+// slot until the replay's own fetch reaches the tags. Replays come back in
+// the order they were taken, so only the oldest taken entry is compared.
 
 module dms_lane_cache_replay #(
   parameter int DEPTH = 16,
@@ -20,6 +18,7 @@ module dms_lane_cache_replay #(
   input  logic [47:0]              enqueue_hit,
   input  logic                     enqueue_has_slot,
   input  logic [$clog2(SLOTS)-1:0] enqueue_slot,
+  input  logic [SLOTS-1:0]         enqueue_hold,
   input  logic [SLOTS-1:0]         slot_filling,
   output logic [SLOTS-1:0]         slot_locked,
   output logic                     arrive_held,
@@ -108,15 +107,30 @@ module dms_lane_cache_replay #(
   assign replay_hit = entry_hit_q[offer_q[PW-1:0]];
 
   // replays held per slot, from enqueue until the replay reaches the tags
+  // A slot is released one cycle after its replay passes the tags, which
+  // keeps the ray compare out of the counter update.
+  logic          release_q;
+  logic [SW-1:0] release_slot_q;
   logic [CW-1:0] held_q [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= arrive_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot_q <= arrive_slot;
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : held
     logic add;
     logic remove;
 
-    assign add = enqueue && enqueue_has_slot && (enqueue_slot == SW'(s));
-    assign remove = arrive && entry_has_slot_q[arrive_index]
-                 && (entry_slot_q[arrive_index] == SW'(s));
+    assign add = enqueue_hold[s];
+    assign remove = release_q && (release_slot_q == SW'(s));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -9,7 +9,8 @@ module dms_lane_cache_victim #(
   input  logic [$clog2(SLOTS)-1:0] pointer,
   output logic                     found,
   output logic                     from_valid,
-  output logic [$clog2(SLOTS)-1:0] slot
+  output logic [$clog2(SLOTS)-1:0] slot,
+  output logic [SLOTS-1:0]         onehot
 );
 
   localparam int SW = $clog2(SLOTS);
@@ -55,6 +56,11 @@ module dms_lane_cache_victim #(
     end else begin
       slot = candidate_slot;
     end
+  end
+
+  always_comb begin
+    onehot = '0;
+    onehot[slot] = found;
   end
 
 endmodule

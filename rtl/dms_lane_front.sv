@@ -48,6 +48,7 @@ module dms_lane_front #(
 
   // hit pin registers
   logic        hit_ready_q;
+  logic        hit_ready_pin_q;
   logic        hit_ready_seen_q;
   logic        hit_pin_valid_q;
   logic [47:0] hit_pin_data_q;
@@ -55,35 +56,66 @@ module dms_lane_front #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hit_ready_pin_q <= 1'b0;
       hit_pin_valid_q <= 1'b0;
       hit_ready_seen_q <= 1'b0;
     end else begin
+      hit_ready_pin_q <= hit_ready_q;
       hit_pin_valid_q <= hit_valid;
-      hit_ready_seen_q <= hit_ready_q;
+      hit_ready_seen_q <= hit_ready_pin_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hit_ready_q) begin
+    if (hit_ready_pin_q) begin
       hit_pin_data_q <= hit_data;
     end
   end
 
   assign hit_taken = hit_pin_valid_q & hit_ready_seen_q;
-  assign hit_ready = hit_ready_q;
+  assign hit_ready = hit_ready_pin_q;
+
+  // hit and load marker stage
+  // The pins and the triangle stream sit at the west edge, up to the width of a
+  // lane group away from the queue. Hits and markers take this stage together,
+  // so a marker still lands behind every hit taken up to its beat 0.
+  logic        hit_stage_valid_q;
+  logic [47:0] hit_stage_data_q;
+  logic        mark_stage_valid_q;
+  logic [5:0]  mark_stage_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_stage_valid_q <= 1'b0;
+      mark_stage_valid_q <= 1'b0;
+    end else begin
+      hit_stage_valid_q <= hit_taken;
+      mark_stage_valid_q <= load_mark_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_taken) begin
+      hit_stage_data_q <= hit_pin_data_q;
+    end
+    if (load_mark_valid) begin
+      mark_stage_slot_q <= load_mark_slot;
+    end
+  end
 
   // hit queue with load markers
+  // Pointers carry one wrap bit, so occupancy and the empty flag come from
+  // registers alone and the pop only steps the read pointer.
   logic [47:0] queue_hit [QUEUE_DEPTH];
   logic        queue_mark [QUEUE_DEPTH];
-  logic [2:0]  write_ptr_q;
-  logic [2:0]  read_ptr_q;
-  logic [3:0]  queue_count_q;
+  logic [3:0]  write_ptr_q;
+  logic [3:0]  read_ptr_q;
+  logic [3:0]  queue_count;
   logic [2:0]  mark_ptr;
   logic        queue_pop;
-  logic [3:0]  queue_count_next;
-  logic [4:0]  queue_claim;
+  logic [5:0]  queue_claim;
 
-  assign mark_ptr = write_ptr_q + {2'b00, hit_taken};
+  assign mark_ptr = write_ptr_q[2:0] + {2'b00, hit_stage_valid_q};
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : entry
     logic        write_hit;
@@ -92,8 +124,8 @@ module dms_lane_front #(
     logic [47:0] hit_q;
     logic        mark_q;
 
-    assign write_hit = hit_taken && (write_ptr_q == 3'(i));
-    assign write_mark = load_mark_valid && (mark_ptr == 3'(i));
+    assign write_hit = hit_stage_valid_q && (write_ptr_q[2:0] == 3'(i));
+    assign write_mark = mark_stage_valid_q && (mark_ptr == 3'(i));
 
     dms_clock_gate u_gate (
       .clk         (clk),
@@ -104,10 +136,10 @@ module dms_lane_front #(
 
     always_ff @(posedge entry_clk) begin
       if (write_mark) begin
-        hit_q <= {42'b0, load_mark_slot};
+        hit_q <= {42'b0, mark_stage_slot_q};
         mark_q <= 1'b1;
       end else begin
-        hit_q <= hit_pin_data_q;
+        hit_q <= hit_stage_data_q;
         mark_q <= 1'b0;
       end
     end
@@ -116,26 +148,28 @@ module dms_lane_front #(
     assign queue_mark[i] = mark_q;
   end
 
-  assign queue_count_next = queue_count_q
-                          + {3'b000, hit_taken}
-                          + {3'b000, load_mark_valid}
-                          - {3'b000, queue_pop};
+  assign queue_count = write_ptr_q - read_ptr_q;
 
-  assign queue_claim = {1'b0, queue_count_q} + {4'b0, hit_taken} + {4'b0, hit_ready_q};
+  // Ready is set from registered occupancy without the pops. Room is kept for
+  // the staged hit, the pin register, the hits that hit_ready_pin_q and
+  // hit_ready_q admit, the hit that this ready admits and one marker.
+  assign queue_claim = {2'b00, queue_count}
+                     + {5'b0, hit_stage_valid_q}
+                     + {5'b0, hit_taken}
+                     + {5'b0, hit_ready_pin_q}
+                     + {5'b0, hit_ready_q};
 
-  // Ready is set from registered occupancy without the pops: one hit in the
-  // pin register, one more on the pins now, one after, and a marker.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
       read_ptr_q <= '0;
-      queue_count_q <= '0;
       hit_ready_q <= 1'b0;
     end else begin
-      write_ptr_q <= write_ptr_q + {2'b00, hit_taken} + {2'b00, load_mark_valid};
-      read_ptr_q <= read_ptr_q + {2'b00, queue_pop};
-      queue_count_q <= queue_count_next;
-      hit_ready_q <= queue_claim <= 5'(QUEUE_DEPTH - 3);
+      write_ptr_q <= write_ptr_q + {3'b000, hit_stage_valid_q} + {3'b000, mark_stage_valid_q};
+      if (queue_pop) begin
+        read_ptr_q <= read_ptr_q + 4'd1;
+      end
+      hit_ready_q <= queue_claim <= 6'(QUEUE_DEPTH - 2);
     end
   end
 
@@ -222,7 +256,7 @@ module dms_lane_front #(
       pending_settled_q <= pending_valid_q;
       if (mark_take) begin
         pending_valid_q <= 1'b1;
-        pending_slot_q <= queue_hit[read_ptr_q][5:0];
+        pending_slot_q <= queue_hit[read_ptr_q[2:0]][5:0];
       end
       if (tri_consume && (tri_in_beat_q == 2'd0)) begin
         loading_q <= 1'b1;
@@ -255,10 +289,17 @@ module dms_lane_front #(
   logic [47:0] head_hit;
   logic        head_blocked;
 
-  assign head_valid = queue_count_q != 4'd0;
-  assign head_mark = queue_mark[read_ptr_q];
-  assign head_hit = queue_hit[read_ptr_q];
-  assign head_blocked = pending_valid_q && (head_hit[5:0] == pending_slot_q);
+  // slot compare per entry ahead of the head select
+  logic queue_slot_match [QUEUE_DEPTH];
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : match
+    assign queue_slot_match[i] = queue_hit[i][5:0] == pending_slot_q;
+  end
+
+  assign head_valid = write_ptr_q != read_ptr_q;
+  assign head_mark = queue_mark[read_ptr_q[2:0]];
+  assign head_hit = queue_hit[read_ptr_q[2:0]];
+  assign head_blocked = pending_valid_q && queue_slot_match[read_ptr_q[2:0]];
 
   // dispatch decision
   logic [TILES-1:0] room_q;
@@ -573,7 +614,7 @@ module dms_lane_front #(
       assert (!(write_b && read_valid_q));
       assert (!(slot_done_valid && (flight_match == '0)));
       assert (!(new_take && (flight_used_q == '1)));
-      assert (queue_count_q <= 4'(QUEUE_DEPTH));
+      assert (queue_count <= 4'(QUEUE_DEPTH));
       assert (!(tri_consume && (tri_in_beat_q == 2'd0)) || (tri_in_slot_q == pending_slot_q));
       assert (!(decide && (pick & (select_tile_q | select_tile_prev_q)) != '0));
     end

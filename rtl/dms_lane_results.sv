@@ -1,9 +1,10 @@
 // Lane result port: round-robin of the lane's tiles into one registered stream.
 // A tile registers res_ready at its pin, so a ready given in one cycle takes
-// whatever the tile shows as valid in the next. We grant one tile per cycle,
-// and only while the two-entry queue behind the output register will have room
-// for every beat granted. The output register and the queue form the pin
-// register slice, and res_ready reaches only its enables and the grant.
+// whatever the tile shows as valid in the next. The beat taken goes through a
+// plain stage near the tiles into a queue and the output register at the pins,
+// and res_ready reaches only the enables there. The grant sits near the tiles
+// and counts every beat from its take until its transfer at the pins has come
+// back through a register, so it never grants past the room at the pins.
 
 module dms_lane_results #(
   parameter int TILES = 3
@@ -23,7 +24,10 @@ module dms_lane_results #(
   output logic [TILES-1:0]     res_fire
 );
 
-  localparam int DEPTH = 2;
+  // Five beats are in flight between a grant and its returned transfer at full
+  // rate, so the queue and the output register hold five.
+  localparam int DEPTH = 4;
+  localparam int ROOM = DEPTH + 1;
 
   // beat taken from the tiles
   logic [TILES-1:0] grant_q;
@@ -46,29 +50,52 @@ module dms_lane_results #(
     end
   end
 
-  // output register and queue
-  logic         out_valid_q;
-  logic [215:0] out_data_q;
-  logic         out_free;
+  // stage toward the pins
+  logic         stage_valid_q;
+  logic [215:0] stage_data_q;
+  logic         stage_clk;
+
+  dms_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data_q <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= in_valid;
+    end
+  end
+
+  // queue and output register at the pins
+  logic         res_valid_pin_q;
+  logic [215:0] res_pin_q;
+  logic         res_sent_q;
+  logic         pin_free;
   logic [215:0] queue_data [DEPTH];
-  logic         write_ptr_q;
-  logic         read_ptr_q;
-  logic [1:0]   count_q;
-  logic [1:0]   count_next;
+  logic [1:0]   write_ptr_q;
+  logic [1:0]   read_ptr_q;
+  logic [2:0]   count_q;
   logic         queue_empty;
   logic         bypass;
   logic         push;
   logic         pop;
-  logic         out_load;
-  logic         out_clk;
+  logic         pin_load;
+  logic         pin_clk;
 
-  assign out_free = !out_valid_q || res_ready;
-  assign queue_empty = count_q == 2'd0;
-  assign bypass = out_free && queue_empty && in_valid;
-  assign pop = out_free && !queue_empty;
-  assign push = in_valid && !bypass;
-  assign out_load = pop || bypass;
-  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+  assign pin_free = !res_valid_pin_q || res_ready;
+  assign queue_empty = count_q == 3'd0;
+  assign bypass = pin_free && queue_empty && stage_valid_q;
+  assign pop = pin_free && !queue_empty;
+  assign push = stage_valid_q && !bypass;
+  assign pin_load = pop || bypass;
 
   for (genvar i = 0; i < DEPTH; i++) begin : entry
     logic         entry_clk;
@@ -76,64 +103,69 @@ module dms_lane_results #(
 
     dms_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_ptr_q == 1'(i))),
+      .enable      (push && (write_ptr_q == 2'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      data_q <= in_data;
+      data_q <= stage_data_q;
     end
 
     assign queue_data[i] = data_q;
   end
 
-  dms_clock_gate u_out_gate (
+  dms_clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (pin_load),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .gated_clk   (pin_clk)
   );
 
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge pin_clk) begin
     if (pop) begin
-      out_data_q <= queue_data[read_ptr_q];
+      res_pin_q <= queue_data[read_ptr_q];
     end else begin
-      out_data_q <= in_data;
+      res_pin_q <= stage_data_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
+      res_valid_pin_q <= 1'b0;
+      res_sent_q <= 1'b0;
       write_ptr_q <= '0;
       read_ptr_q <= '0;
       count_q <= '0;
     end else begin
-      if (out_free) begin
-        out_valid_q <= out_load;
+      if (pin_free) begin
+        res_valid_pin_q <= pin_load;
       end
-      write_ptr_q <= write_ptr_q ^ push;
-      read_ptr_q <= read_ptr_q ^ pop;
-      count_q <= count_next;
+      res_sent_q <= res_valid_pin_q && res_ready;
+      write_ptr_q <= write_ptr_q + {1'b0, push};
+      read_ptr_q <= read_ptr_q + {1'b0, pop};
+      count_q <= count_q + {2'b00, push} - {2'b00, pop};
     end
   end
 
-  assign res_valid = out_valid_q;
-  assign res_data = out_data_q;
+  assign res_valid = res_valid_pin_q;
+  assign res_data = res_pin_q;
 
   // grant
-  // Room after this edge must cover the beat already granted and the one
-  // about to be granted.
+  // Beats held count from the take to the registered transfer, and the room
+  // must also cover the beat already granted and the one about to be granted.
+  logic [2:0]       held_q;
+  logic [2:0]       held_next;
   logic             permit;
   logic [TILES-1:0] last_q;
   logic [TILES-1:0] above_last;
   logic [TILES-1:0] after_last;
   logic [TILES-1:0] grant_next;
-  logic [2:0]       claim;
+  logic [3:0]       claim;
 
-  assign claim = {1'b0, count_next} + {2'b00, |grant_q};
-  assign permit = claim <= 3'(DEPTH - 1);
+  assign held_next = held_q + {2'b00, in_valid} - {2'b00, res_sent_q};
+  assign claim = {1'b0, held_next} + {3'b000, |grant_q};
+  assign permit = claim <= 4'(ROOM - 1);
 
   // first valid tile after the last one granted, lowest set bit by x & -x
   assign above_last = ~((last_q << 1) - 1'b1);
@@ -146,9 +178,11 @@ module dms_lane_results #(
       grant_q <= '0;
       grant_seen_q <= '0;
       last_q <= '0;
+      held_q <= '0;
     end else begin
       grant_q <= permit ? grant_next : '0;
       grant_seen_q <= grant_q;
+      held_q <= held_next;
       if (permit && (grant_next != '0)) begin
         last_q <= grant_next;
       end
@@ -158,7 +192,8 @@ module dms_lane_results #(
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && (count_q == 2'(DEPTH))));
+      assert (!(push && (count_q == 3'(DEPTH))));
+      assert (held_q <= 3'(ROOM));
       assert ((grant_q & (grant_q - 1'b1)) == '0);
     end
   end

@@ -121,6 +121,31 @@ module dms_regs #(
     end
   end
 
+  // lane and reader inputs
+  // Status and events are registered before any use, so that no path runs from
+  // a lane or the reader into this logic. Counters and STATUS lag by a cycle.
+  logic [3:0] invalidate_busy_q;
+  logic [3:0] fill_busy_q;
+  logic [3:0] hit_event_q;
+  logic [3:0] miss_event_q;
+  logic       err_event_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_busy_q <= '0;
+      fill_busy_q <= '0;
+      hit_event_q <= '0;
+      miss_event_q <= '0;
+      err_event_q <= 1'b0;
+    end else begin
+      invalidate_busy_q <= invalidate_busy;
+      fill_busy_q <= fill_busy;
+      hit_event_q <= hit_event;
+      miss_event_q <= miss_event;
+      err_event_q <= err_event;
+    end
+  end
+
   // counters
   // A write clears a counter, and an event in the same cycle still counts.
   logic [31:0] hit_count_q [4];
@@ -139,8 +164,8 @@ module dms_regs #(
         hit_count_q[k] <= '0;
         miss_count_q[k] <= '0;
       end else begin
-        hit_count_q[k] <= clear_hit ? {31'b0, hit_event[k]} : hit_count_q[k] + {31'b0, hit_event[k]};
-        miss_count_q[k] <= clear_miss ? {31'b0, miss_event[k]} : miss_count_q[k] + {31'b0, miss_event[k]};
+        hit_count_q[k] <= clear_hit ? {31'b0, hit_event_q[k]} : hit_count_q[k] + {31'b0, hit_event_q[k]};
+        miss_count_q[k] <= clear_miss ? {31'b0, miss_event_q[k]} : miss_count_q[k] + {31'b0, miss_event_q[k]};
       end
     end
   end
@@ -153,7 +178,7 @@ module dms_regs #(
     if (!rst_n) begin
       err_count_q <= '0;
     end else begin
-      err_count_q <= clear_err ? {31'b0, err_event} : err_count_q + {31'b0, err_event};
+      err_count_q <= clear_err ? {31'b0, err_event_q} : err_count_q + {31'b0, err_event_q};
     end
   end
 
@@ -173,7 +198,7 @@ module dms_regs #(
     read_value = '0;
     case (cfg_word_q)
       6'd0: read_value = ID_VALUE;
-      6'd2: read_value = {24'b0, fill_busy, 3'b000, |invalidate_busy};
+      6'd2: read_value = {24'b0, fill_busy_q, 3'b000, |invalidate_busy_q};
       6'd3: read_value = {8'b0, 8'(ENTRIES), 8'(REPLAY_DEPTH), 4'd4, 4'(TILES_PER_LANE)};
       6'd4: read_value = hit_count_q[0];
       6'd5: read_value = hit_count_q[1];

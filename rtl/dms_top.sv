@@ -187,19 +187,36 @@ module dms_top #(
   logic [1023:0] fill_beat_data;
   logic [3:0]    fill_beat_credit;
 
-  // scan pin registers
-  // Top chain c runs through chain (c mod 4) of every tile of lane c/4. The
-  // top's own flops are stitched into these chains in the flow.
-  logic [15:0] scan_in_q;
-  logic [15:0] scan_out_q;
-  logic [15:0] scan_tail;
+  // scan chains
+  // Chains 0 to 14 run in clk through the tiles' chains, and the flow stitches
+  // the top's own clk registers into them. With three tiles per lane:
+  //   chain 4k+c (k = 0 to 2, c = 0 to 3): chain c of tiles 0, 1 and 2 of lane k
+  //   chain 12+j (j = 0 to 2): chains 0 to 3 of tile j of lane 3
+  // (lane 3's tile chains are cut into three runs in tile order). Chain 15 passes
+  // through no tile and holds only the cfg_clk registers. Every chain has one
+  // stage on each side of its pin registers, so that the pin registers can sit
+  // at the south edge.
+  logic [14:0] scan_in_q;
+  logic [14:0] scan_head_q;
+  logic [14:0] scan_tail;
+  logic [14:0] scan_tail_q;
+  logic [14:0] scan_out_q;
+  logic        cfg_scan_in_q;
+  logic        cfg_scan_out_q;
 
   always_ff @(posedge clk) begin
-    scan_in_q <= scan_in;
-    scan_out_q <= scan_tail;
+    scan_in_q <= scan_in[14:0];
+    scan_head_q <= scan_in_q;
+    scan_tail_q <= scan_tail;
+    scan_out_q <= scan_tail_q;
   end
 
-  assign scan_out = scan_out_q;
+  always_ff @(posedge cfg_clk) begin
+    cfg_scan_in_q <= scan_in[15];
+    cfg_scan_out_q <= cfg_scan_in_q;
+  end
+
+  assign scan_out = {cfg_scan_out_q, scan_out_q};
 
   // lanes
   for (genvar k = 0; k < 4; k++) begin : lane
@@ -226,10 +243,22 @@ module dms_top #(
     logic [TILES-1:0]       tile_res_valid;
     logic [TILES-1:0]       tile_res_ready;
     logic [216*TILES-1:0]   tile_res_data;
-    logic [4*TILES+3:0]     scan_chain;
+    logic [4*TILES-1:0]     tile_scan_in;
+    logic [4*TILES-1:0]     tile_scan_out;
+    logic                   invalidate_q;
 
     always_ff @(posedge clk) begin
       lane_rst_n_q <= rst_sync_n;
+    end
+
+    // The register block sits in the north-east strip, so its invalidate pulse
+    // is registered once per lane before it reaches the cache.
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n_q) begin
+        invalidate_q <= 1'b0;
+      end else begin
+        invalidate_q <= invalidate;
+      end
     end
 
     assign tri_lane_valid = tri_head_valid && (tri_head_lane == 2'(k));
@@ -286,7 +315,7 @@ module dms_top #(
       .miss_tile        (miss_tile),
       .hit_event        (hit_event[k]),
       .miss_event       (miss_event[k]),
-      .invalidate       (invalidate),
+      .invalidate       (invalidate_q),
       .invalidate_busy  (invalidate_busy[k]),
       .fill_busy        (fill_busy[k]),
       .fill_req_valid   (fill_req_valid[k]),
@@ -313,7 +342,33 @@ module dms_top #(
       .res_fire       (res_fire)
     );
 
-    assign scan_chain[3:0] = scan_in_q[4*k+3:4*k];
+    // tile chain 4t+c is chain c of tile t
+    for (genvar i = 0; i < 4 * TILES; i++) begin : link
+      localparam int GROUP = (3 * i) / (4 * TILES);
+      localparam int GROUP_BEFORE = (i == 0) ? -1 : (3 * (i - 1)) / (4 * TILES);
+
+      if (k < 3) begin : serial
+        if (i < 4) begin : head
+          assign tile_scan_in[i] = scan_head_q[4*k+i];
+        end else begin : follow
+          assign tile_scan_in[i] = tile_scan_out[i-4];
+        end
+      end else begin : grouped
+        if (GROUP != GROUP_BEFORE) begin : head
+          assign tile_scan_in[i] = scan_head_q[12+GROUP];
+        end else begin : follow
+          assign tile_scan_in[i] = tile_scan_out[i-1];
+        end
+      end
+    end
+
+    if (k < 3) begin : tail_serial
+      assign scan_tail[4*k+3:4*k] = tile_scan_out[4*TILES-1:4*TILES-4];
+    end else begin : tail_grouped
+      for (genvar j = 0; j < 3; j++) begin : group
+        assign scan_tail[12+j] = tile_scan_out[((j + 1) * 4 * TILES + 2) / 3 - 1];
+      end
+    end
 
     for (genvar t = 0; t < TILES; t++) begin : tile
       logic tile_rst_n_q;
@@ -333,16 +388,14 @@ module dms_top #(
         .ret_data   (ret_data),
         .res_ready  (tile_res_ready[t]),
         .scan_en    (scan_en),
-        .scan_in    (scan_chain[4*t+3:4*t]),
+        .scan_in    (tile_scan_in[4*t+3:4*t]),
         .req_valid  (req_valid[t]),
         .req_data   (req_data[95*t+94:95*t]),
         .res_valid  (tile_res_valid[t]),
         .res_data   (tile_res_data[216*t+215:216*t]),
-        .scan_out   (scan_chain[4*t+7:4*t+4])
+        .scan_out   (tile_scan_out[4*t+3:4*t])
       );
     end
-
-    assign scan_tail[4*k+3:4*k] = scan_chain[4*TILES+3:4*TILES];
   end
 
   // AXI read manager
