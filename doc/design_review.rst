@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work started, and a
 revised. Each row is a fault that the review showed with a concrete failing case, together with its
 severity, the fix now in the Cuenca-DMS Specification (or the reason for none), and the test or run
 that covers it. R1 to R10 come from the first review and R11 to R15 from the second. Bench runs are
-named by their ``+test`` name, and flow runs as first synthesis and first placement.
+named by their ``+test`` name, and flow runs by name and date.
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +80,22 @@ named by their ``+test`` name, and flow runs as first synthesis and first placem
        turns two banks' pins away from the tags.
      - high
      - A new group from west to east: triangle pair (pins east), lane strip, one bank column (pins
-       west), channel, tile stack, about 190 x 172 um. The east half sits 40 um lower, and its
-       north strip holds the keep-out and the register block.
-     - first placement, with the floorplan check script and its layout picture
+       west), channel, tile stack. The east half sits 40 um lower, and its north strip holds the
+       keep-out and the register block. Derived again from the synthesized tile, the group is
+       231.5 x 214.4 um and the die 483.9 x 480.1 um.
+     - first synthesis and placement, 2026-12-22: group 231.5 x 214.4 um, set by the tile stack,
+       die 483.9 x 480.1 um, and the layout picture. The fetch-loop stage lengths on this die are
+       estimates, and stage 1 to 2 stays open until routing.
    * - R9
      - The tile area assumed 0.10 um2 per cell. Its named registers alone are thousands of scan
        flops at 0.36 um2, which leaves less for each other cell than the multipliers' full adders
        need.
      - high
-     - The tile is sized from a register count and an estimate of its arithmetic, 114 x 46 um at
-       2.5:1 and 58%, and is derived again after the first synthesis.
-     - first synthesis and first placement of ``dms_tile``, with cell area and utilization in the
-       run records
+     - The tile's core is sized from its synthesized cell area at 58% and 2.5:1, in place of the
+       planned 114 x 46 um.
+     - first synthesis and placement, 2026-12-22: 5,645 um2 of cells, die 157.6 x 64.8 um
+       (2.43:1) at 58%, 65.7% of the free core after placement, setup met at SS (worst slack
+       +9.0 ps)
    * - R10
      - The cell ceilings in the sign-off limits are twice the estimates (52,000 and 38,000), so a
        tile of 70,000 cells, far above the 26,000-cell estimate, would pass the size check.
@@ -99,7 +103,9 @@ named by their ``+test`` name, and flow runs as first synthesis and first placem
      - No change. The cell figures of the requirements are estimates, the tile count is set only
        after trial synthesis, and synthesis settings alone move a count by half. Area is held by
        the 58% tile utilization and the die-area goal instead.
-     - cell counts of every synthesis in the run records, from the first synthesis on
+     - first synthesis and placement, 2026-12-22: ``dms_tile`` 39,608 cells against 52,000, and
+       the top's own logic 104,761 against 38,000 (estimate 19,000), so the top's size check
+       fails and stays open. 580,057 cells in total with three tiles per lane.
    * - R11
      - Asynchronous reset assertion feeding synchronous resets. ``rst_n`` falls just before a
        ``clk`` edge, the synchronizer output drops at once, and the reset inputs of the port flops

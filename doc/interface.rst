@@ -5,8 +5,9 @@ Cuenca-DMS Interface
 Cuenca-DMS meets the rest of the cluster at five groups of ports. Four hit lanes and a triangle
 stream come from the traversal unit on the west edge, four result lanes go to the intersection unit
 on the east edge, an AXI4 read manager fetches texture blocks on the south edge, and a register port
-on its own clock sits on the north edge. Every port is registered next to its pin, so a port input
-goes straight into a flop and a port output comes straight from one. The formats named here (hit
+on its own clock sits on the north edge. Every data port is registered next to its pin, so a port
+input goes straight into a flop and a port output comes straight from one. The exceptions are the
+two clocks, the two resets (which enter their synchronizers), ``scan_en`` and ``test_mode``. The formats named here (hit
 word, triangle record, result) are defined in the Cuenca-DMS Specification, Formats.
 
 Ports of dms_top
@@ -213,7 +214,7 @@ Ports of dms_top
      - 1
      - clk, cfg_clk
      - south
-     - 1 in scan shift
+     - 1 in scan shift, not registered
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -225,10 +226,10 @@ Ports of dms_top
      - 1
      -
      - south
-     - high during scan test, low in functional use
+     - high during scan test, low in functional use, no load in the design
 
-The input and output delays are 400 ps on the hit lanes and the triangle stream, 400 ps on the
-results, 550 ps on AXI and 4 ns on the register port, each against its own clock. The AR channel
+The timing budget of every port is given in the Cuenca-DMS Integration Notes, Port timing. The AR
+channel
 has no lock, cache, protection, QoS, region or user signals, and integration ties the fabric's
 inputs for them to a normal, non-exclusive data read.
 
@@ -255,7 +256,9 @@ A record is loaded as four beats in order 0, 1, 2 and 3 (v0, v1, v2, attr), all 
 ``tri_lane`` and ``tri_slot``, and no beat of another record comes between them. ``tri_valid`` may
 drop between beats. Each beat is transferred at a rising edge where ``tri_valid`` and ``tri_ready``
 are both high. The stream is shared by the four lanes, and records are loaded in the order they are
-sent.
+sent. Beats enter a two-entry buffer behind the pin register. ``tri_ready`` is low while that buffer
+is full, and because it is registered it already falls when the first beat has to wait there, so
+the second entry takes the beat transferred in that cycle.
 
 A hit uses its slot's record as it stood when the hit was accepted. A hit accepted at the pins in
 the same cycle as beat 0 or earlier uses the old record, and one accepted in a later cycle uses the
@@ -314,9 +317,11 @@ request.
 Scan and test
 =============
 
-In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz. There are 16 chains, and the
-``cfg_clk`` registers have a chain of their own. ``test_mode`` is held high for the whole of a scan
-test and low in functional use, and the function does not depend on it.
+In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz. There are 16 chains. Chains 0 to 14
+are in ``clk`` and chain 15 holds only the ``cfg_clk`` registers. ``scan_en`` has no pin register and
+drives the clock gates' test enables and the scan flops directly. ``test_mode`` is held high for the
+whole of a scan test and low in functional use, and the function does not depend on it. The
+composition and lengths of the chains are given in the Cuenca-DMS Integration Notes, Scan.
 
 Requests that meet
 ==================
@@ -365,7 +370,8 @@ ports then show.
    * - counter clear and a counted event in one core cycle
      - The event is counted, so the counter reads 1 after the clear.
    * - counter read and traffic
-     - The value is sampled in the core cycle of the access. Counters wrap at 2^32.
+     - The value is sampled in the core cycle of the access and counts events up to the cycle
+       before it. Counters wrap at 2^32.
    * - register request during a core reset
      - ``reg_ack`` stays low until the core is out of reset, then the access completes once.
    * - configuration reset during a request
@@ -379,8 +385,10 @@ Both resets are asserted and released synchronously inside the design. ``rst_n``
 least 8 ``clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles. Each may be asserted
 alone or together with the other, at any time.
 
-During a core reset and until the first cycle after the internal reset releases, ``hit_ready``,
-``tri_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low. The reset clears the lanes,
+``hit_ready``, ``tri_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low from the fifth
+rising edge of ``clk`` at which ``rst_n`` is sampled low, at the latest, until at least two edges
+after ``rst_n`` is sampled high again. A transfer taken in the first four edges of a reset is lost
+with the rest of the traffic in flight. The reset clears the lanes,
 the cache tags (all invalid), the tiles, the reader and the counters. Hits and results in flight are
 lost. The triangle tables keep their contents, but a slot whose load the reset cut short must be
 loaded again. During a configuration reset ``reg_ack`` is low, and core traffic goes on.
@@ -389,7 +397,8 @@ Register map
 ============
 
 Registers are 32 bits at byte addresses. Bits [1:0] of ``reg_addr`` are ignored. Unmapped addresses
-read 0, and writes to them are ignored. Writes to read-only registers are ignored.
+read 0, and writes to them are ignored. Writes to read-only registers are ignored. STATUS and the
+counters follow the lanes one core cycle late, which the handshake's length hides.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +450,10 @@ read 0, and writes to them are ignored. Writes to read-only registers are ignore
 Ports of dms_tile
 =================
 
-The tile registers every port inside itself next to its pin. Inputs are on the north edge and
-outputs on the south edge, in the bit order of the table from west to east.
+The tile registers every port inside itself next to its pin, except ``clk`` and ``scan_en``.
+``scan_en`` goes straight to the clock gates' test enables, because a registered scan enable would sit
+on a chain. Inputs are on the north edge and outputs on the south edge. Each bus is spread over the
+whole edge in bit order with bit 0 at the west end.
 
 .. list-table::
    :header-rows: 1
@@ -521,14 +532,17 @@ A hit reaches a tile as exactly three consecutive beats, 0, 1 and 2, and the nex
 follow in the next cycle. The lane sends a hit only while the tile has a free result entry, counting
 an entry from beat 0 until its result is transferred or its miss returns.
 
-The tile raises ``req_valid`` a fixed number of cycles after beat 0, the same for every tile. Its
-return arrives exactly seven cycles after the request register (request out at edge 0, data in the
-data register at edge 7), and an assertion in the tile checks that ``ret_valid`` is high then. The
+The tile's timing is fixed and the same for every tile. With beat 0 at the tile's pins in cycle 0,
+the fetch request register loads at edge 10, the return passes the tile's input register at edge 16
+and its data register at edge 17, and the first result is offered in cycle 26. The return thus
+arrives exactly seven cycles after the request register, and an assertion in the tile checks that
+``ret_valid`` is high then. The
 lane sends at most one request per cycle into its cache, and its tiles' requests never collide. On
 ``ret_miss`` the tile drops the hit and frees the entry, and the lane frees its credit at the same
 time.
 
-The tile registers ``res_ready`` at its pin, so ``res_ready`` works as a grant one cycle ahead. When
+The result buffer has E = 11 entries. The tile registers ``res_ready`` at its pin, so ``res_ready``
+works as a grant one cycle ahead, and a ready in one cycle takes what the tile offers in the next. When
 ``res_ready`` is high in a cycle and ``res_valid`` is high in the next, the result shown in that next
 cycle is transferred. The tile then shows its next result, or drops ``res_valid``, from the cycle
 after. Results leave in any order.

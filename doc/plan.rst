@@ -9,7 +9,8 @@ corner positions of each micro-triangle to the intersection unit. It is one ASAP
 ``dms_top`` holds twelve placements of that tile, four lanes of control logic and 24 SRAM macros.
 The GPU carries eight instances, one per cluster.
 
-The ports and their protocols are specified in the Cuenca-DMS Interface document. This document
+The ports and their protocols are specified in the Cuenca-DMS Interface document, and what the chip
+must supply around the macro in the Cuenca-DMS Integration Notes. This document
 covers the function, the memory layout, the internal structure, clocks and resets, and the
 floorplan. The targets themselves are those of the requirements (Targets), and the sign-off limits
 are the specification's.
@@ -342,14 +343,14 @@ Units
        displacement, result buffer
    * - ``dms_lane_front``
      - top
-     - hit skid buffer at the pins, triangle table loading and reads, dispatch with replay priority,
-       tile entry credits, replay-queue credits, per-slot hit counts
+     - hit pin registers and hit queue, triangle table loading and reads, dispatch with replay
+       priority, tile entry credits, replay-queue credits, slots of new hits in flight
    * - ``dms_lane_cache``
      - top
      - request mux, tags, victim choice, bank reads, fill writer, return pipeline, replay queue
    * - ``dms_lane_results``
      - top
-     - round-robin of the lane's tiles into its result port
+     - round-robin of the lane's tiles, stage register and four-entry queue into its result port
    * - ``dms_axi_reader``
      - top
      - AR queue from the four lanes, R beats routed by RID into each lane's fill buffer
@@ -364,9 +365,9 @@ Units
 Tile
 ----
 
-The tile registers every port at its pins. A hit arrives as three consecutive beats on
-``disp_data``, and the next hit's beat 0 may follow beat 2 in the next cycle. The pipeline never
-stalls. The fetch request leaves a fixed number of cycles after beat 0, the same for every tile,
+The tile registers every port at its pins, except ``clk`` and ``scan_en`` (see Modes and test). A
+hit arrives as three consecutive beats on ``disp_data``, and the next hit's beat 0 may follow beat 2
+in the next cycle. The pipeline never stalls. The fetch request leaves a fixed number of cycles after beat 0, the same for every tile,
 and the tile expects its return exactly seven cycles after its request register. An assertion in
 the RTL checks that ``ret_valid`` is high then. On a miss return the tile drops the hit and frees
 its result entry. Results wait in a buffer of E = 11 entries and leave with valid/ready in any order.
@@ -384,12 +385,20 @@ four beats in order on one slot with no other record between them. Beats 0 and 2
 128-bit register, beat 1 writes word A and beat 3 writes word B, each in one table cycle. The macro
 has no write mask, which is why a beat is never written alone.
 
-A hit uses its slot's record as it stood when the hit was accepted, and a hit accepted in the same
-cycle as beat 0 counts as earlier. Beat 0 puts a marker into the lane's hit queue behind the hits
-accepted up to then. The front end counts, per slot, the dispatched hits that have not yet hit in
-the cache. When the marker reaches the head of the queue, the load waits until that count is zero,
-and hits behind the marker that name the slot wait until word B is written. While the load waits,
-the triangle stream stalls.
+A hit taken at the pins passes the front end's pin register, a stage register and the lane's hit
+queue, and with an empty queue and a free tile it is in that tile's dispatch register five edges
+after its transfer. ``hit_ready`` comes from a pin register behind the ready decision, so the
+eight-entry hit queue keeps room for the hits that arrive while a low ready travels out.
+
+The triangle stream is taken at the top's pins into a two-entry buffer and steered to the lane that
+``tri_lane`` names. ``tri_ready`` is registered, so it falls as soon as a beat has to wait in the
+buffer, and the second entry takes the beat transferred in that cycle. A hit uses its slot's record
+as it stood when the hit was accepted. Every beat 0, as it leaves the pin register, puts a marker
+into its lane's hit queue behind the hits taken up to then, so a hit taken in the same cycle as beat
+0 or earlier uses the old record. The front end keeps the slots of the new hits that have not yet
+hit in the cache, at most Q of them because each holds a replay credit. When the marker reaches the
+head of the queue, the load waits until none of them names its slot, and hits behind the marker
+that name the slot wait until word B is written. While the load waits, the triangle stream stalls.
 
 The front end dispatches a replay ahead of a new hit. A tile gets a hit only against a free result
 entry, counted from beat 0 until the result handshake or the miss return. New hits also need one of
@@ -421,6 +430,24 @@ lands it becomes invalid instead of valid, so its waiting replays miss again and
 long a hit between tag stage and return can still carry old data. Hits accepted after the busy flag
 falls see only memory as it stood when the invalidate was written.
 
+Result path
+-----------
+
+The lane grants its tiles round-robin. A tile registers ``res_ready`` at its pin, so a grant given in
+one cycle takes what the tile offers in the next, and that transfer frees the tile's entry. The
+result then passes a plain stage register near the tiles and a four-entry queue, and reaches
+``res_valid`` at the pins two edges after its transfer at the tile. ``res_ready`` reaches only the
+enables at the pins, and the grant counts every result held between the tile and the pins, so the
+queue never overflows.
+
+Register block
+--------------
+
+``dms_regs`` takes the lanes' busy flags and events, and the reader's error events, into registers
+before any use, so STATUS and the counters follow them one core cycle late. Its invalidate pulse is
+registered once more in each lane on its way to the cache. The configuration handshake takes
+several ``cfg_clk`` cycles, so neither delay can be seen at the register port.
+
 AXI reader
 ----------
 
@@ -451,19 +478,19 @@ The tile's pipeline is matched to that, so the count cannot change.
      - tile, at its output pins
    * - 1
      - lane request
-     - lane cache, beside the tags
+     - lane cache, beside the tags in the channel between tiles 1 and 2
    * - 2
      - tag match, slot, bank addresses
-     - lane cache
+     - lane cache, in the repeater channel beside the bank column
    * - 3
      - bank inputs (read starts)
      - inside the four banks
    * - 4
      - bank data, 256 bits
-     - lane strip, beside the bank pins
+     - lane cache, in the channel between tiles 1 and 2
    * - 5
      - return repeater
-     - channel row between the first and second tile
+     - lane cache, in the channel between tiles 0 and 1
    * - 6
      - tile input
      - tile, at its input pins
@@ -477,46 +504,59 @@ Stage budget
 Each stage has 1000 ps less 30 ps of setup uncertainty, less the launching flop's clock-to-output
 (90 to 110 ps at the slow corner) and its capture setup (about 30 ps). That leaves about 830 ps,
 and with the 5% late derate about 790 ps for logic and wire. We plan on a buffered M5 to M7 route
-reaching about 180 um in that time. The reach is an estimate until the first placement.
+reaching about 180 um in that time. A stage that starts at a bank output loses the macro's access
+time of 218 ps (typical model, 240 ps with the 10% derate) and reaches about 150 um.
 
-The distances below come from the lane group of the floorplan (triangle pair, lane strip, bank
-column, channel, tile stack). Tile pins are in bit order with bit 0 at the west end, so
-``ret_data`` bank 0 feeds the west quarter of each tile's north edge and bank 3 the east quarter.
-Stacking the banks so that bank 3 sits nearest the repeater row keeps the longest paths short.
+The lengths below are measured in the lane group of the floorplan, with x from the group's west
+edge and y from its south edge. The tile stack starts at x = 74 um, and its tiles have their north
+edges at y = 214.4, 139.6 and 64.8 um. Every tile bus is spread over the whole tile edge in bit
+order, so the tag bits (``req_data[82:48]``) leave the south edges between x = 154 and 212 um, and
+bank b's quarter of ``ret_data`` enters the north edges between x = 74 + 39.3b and 113 + 39.3b um.
+The banks stand in one column at x = 47 um with bank 0 to the north, and their pins face west.
+
+The path from a tile's tag pins to the bank address pins is up to about 355 um (tile 2's bit 82 to
+bank 0), and the path from bank 3's outputs to the east end of the tiles' north edges about 360 um.
+Neither fits two stages of 180 um with margin, so the registers are not kept beside the banks. The
+request register and the tags sit in the channel between tiles 1 and 2 under the tag pins, the bank
+address registers in the repeater channel at mid-column, the bank data registers in the channel
+between tiles 1 and 2, and the return repeaters in the channel between tiles 0 and 1.
 
 .. list-table:: Fetch-loop stage lengths (estimates)
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 12 58 30
 
    * - stage
      - longest path
      - Manhattan length
    * - 0 to 1
-     - last tile's south pins (req_data in the west third) to the lane request register
-     - about 150 um
+     - tag pins on tile 0's south edge to the request register below tile 1
+     - about 100 um
    * - 1 to 2
-     - inside the lane strip (tag compare over 16 slots)
-     - logic, under 30 um
+     - tag compare over 16 slots and slot encode, then to the bank address registers
+     - about 125 um after the logic
    * - 2 to 3
-     - bank address registers to the pins of the far bank
+     - bank address registers to the address pins of bank 0
      - about 100 um
    * - 3 to 4
-     - macro read, typical-only timing with 10% derate
-     - estimate
-   * - 4 to 5
-     - bank data across the bank column and channel to the repeater row
-     - about 165 um
-   * - 5 to 6
-     - repeater row to the north pins of the first and last tile
+     - macro read, then bank 3's data to its data register below tile 1
      - about 120 um
+   * - 4 to 5
+     - bank data register to the return repeater between tiles 0 and 1
+     - about 125 um
+   * - 5 to 6
+     - repeater to the east end of tile 0's and tile 2's north edges
+     - about 125 um
    * - 6 to 7
      - inside the tile
-     - under 50 um
+     - covered by the tile's own timing
 
-Stage 4 to 5 has the least margin. The repeater bits therefore sit at about half the x position of
-their tile pins, which moves wire from stage 4 to 5 into stage 5 to 6. The bank output path rests
-on the macro's typical-only model, so every figure on it is an estimate. The placed design must
-show these lengths, and the lane group that the keep-out bends sets the worst case.
+No stage exceeds 180 um in this arrangement, and every stage is buffered. With the data register
+beside the bank pins, stages 4 to 5 and 5 to 6 would need about 180 um each at best, and a tag
+block in the lane strip would stretch stage 0 to 1 to about 280 um. The first placement already
+spread the bank data registers of lane 0 between x = 36 and 206 um. Stage 1 to 2 carries the tag
+compare as well as its wire and has the least margin, so it stays an open item until the placed and
+routed top shows its slack. Every figure on the bank path rests on the macro's typical-only model
+and is an estimate.
 
 Buffer sizes
 ============
@@ -615,11 +655,77 @@ Modes and test
 --------------
 
 The design has a functional mode and a scan shift mode at 100 MHz. There are 16 scan chains at the
-top and four in each tile. Chains stay inside one clock domain, and the ``cfg_clk`` registers have a
-chain of their own. Clock gates (``dms_clock_gate``) sit on the tile's pipeline stages and on the
-lanes' wide registers, with ``scan_en`` on their test enable. ``test_mode`` is high for the whole of
-a scan test and low in functional use. It is registered at its pin like every other port, and the
-function does not depend on it.
+top and four in each tile. Chains stay inside one clock domain, and chain 15 holds only the
+``cfg_clk`` registers. The composition and lengths of the chains are given in the Cuenca-DMS
+Integration Notes, Scan. Clock gates (``dms_clock_gate``) sit on the tile's pipeline stages and on
+the lanes' wide registers, with ``scan_en`` on their test enable.
+
+``scan_en`` is the one port without a pin register, at the top and in the tile. It goes straight to
+the clock gates' test enables and the scan flops' select inputs, because a registered scan enable
+would itself sit on a chain and change state during the shift. ``test_mode`` is high for the whole
+of a scan test and low in functional use. It has no load in the RTL and is kept for the test flow,
+so the function does not depend on it.
+
+Size
+====
+
+The first synthesis and placement (2026-12-22, SS corner for setup, ideal clocks and placement
+parasitics) gave the figures below. The top's figures are from before the last changes to its RTL,
+which added registers on its long wires, so the next synthesis will count more.
+
+.. list-table:: Cell counts and areas
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - estimate
+     - synthesis
+     - placement
+   * - ``dms_tile`` cells
+     - 26,000
+     - 39,608
+     - 40,055
+   * - ``dms_tile`` cell area
+     - 3,000 to 3,500 um2
+     - 5,645 um2
+     - 6,393 um2
+   * - ``dms_tile`` flops
+     - about 4,100
+     - 7,852
+     -
+   * - ``dms_tile`` SLVT share
+     -
+     - 12.4%
+     - 7.5%
+   * - ``dms_top`` cells, own logic
+     - 19,000
+     - 104,761
+     -
+   * - ``dms_top`` cell area, own logic
+     -
+     - 14,064 um2
+     -
+   * - ``dms_top`` flops
+     - about 14,000
+     - 23,178
+     -
+   * - cells in total, three tiles per lane
+     - 331,000
+     - 580,057
+     -
+
+The tile is larger than estimated because it holds more state than the function alone needs. Three
+hits keep their position and normal state across the fetch, the result buffer has 11 entries of
+216 bits, and the ports have pin registers, besides the pipeline registers of the arithmetic,
+which the estimate had left to the logic. The top's own logic is dominated by its lanes. The four
+lane caches hold 10,592 flops and the four lane fronts 7,528, in dispatch buses, table holding
+registers, replay queues and skid buffers, and the result stages add more.
+
+``TILES_PER_LANE`` stays at 3. The total is then 12 x 39,608 + 104,761 = 580,057 cells at synthesis,
+while four tiles per lane would give at least 16 x 39,608 + 104,761 = 738,489. Three is nearer the
+331,000 of the requirements and already reaches the peak of one hit per lane and cycle. The tile
+passes the specification's ceiling of 52,000 cells. The top's own logic does not pass its ceiling of
+38,000 cells, so that size check fails and stays listed as open.
 
 Floorplan
 =========
@@ -627,48 +733,18 @@ Floorplan
 Tile
 ----
 
-We size the tile from a count of its registers rather than from an average cell size. The table
-counts the registers the function needs, taking three hits in the fetch loop at once (a request
-every three cycles and seven cycles to the return).
+The tile's core is sized from the synthesized cell area at the utilization of 58%, with an aspect
+ratio of 2.5:1 and the long axis east-west. 5,645 um2 at 58% gives a core of 9,733 um2. Its height is
+rounded to an even number of rows, 62.64 um (232 rows of 0.27 um), and its width to the site grid,
+155.41 um. With a margin of 1.08 um on every side the die is 157.6 x 64.8 um (10,211 um2), 2.43:1.
+After the tap cells and the swap to scan flops the cells take 64.2% of the free core, and after
+placement and repair 65.7%. The tile met setup at the slow corner with a worst slack of +9.0 ps
+(WNS 0 ps), and hold at the fast corner was -0.4 ps before any hold repair.
 
-.. list-table:: Tile registers (estimate)
-   :header-rows: 1
-   :widths: 55 20 25
-
-   * - group
-     - bits
-     - notes
-   * - record capture (hit word and record)
-     - 560
-     -
-   * - fetch request
-     - 96
-     -
-   * - return at the pins and data register
-     - 514
-     -
-   * - hit state across the fetch
-     - 1,185
-     - 3 hits of 395 bits
-   * - result entries
-     - 1,728
-     - 8 of 216 bits
-   * - total
-     - about 4,100
-     -
-
-At 0.36 um2 for an SDFHx1 scan flop (1.35 x 0.27 um) these registers take about 1,500 um2. The
-arithmetic and control (interpolation, bilinear filter, the displacement multipliers and their
-prefix adders, pipeline registers) are estimated at 1,500 to 2,000 um2, which gives 3,000 to
-3,500 um2 of cells. At the tile utilization of 58% that is 5,200 to 6,000 um2.
-
-The planned outline is 114 x 46 um (5,244 um2, 170 rows of 0.27 um), 2.5:1 with the long axis
-east-west. It holds 3,040 um2 of cells at 58%, so it fits the low end of the estimate. The first
-synthesis sets the real figure. If the tile needs more area, it grows along its long axis, by
-about 9 um per 250 um2 of cells, and the lane group and die widen by the same amount.
-
-Inputs enter on the north edge and outputs leave on the south edge, in bit order with bit 0 at the
-west end, so data crosses each slice from north to south and carries run east-west.
+Inputs enter on the north edge and outputs leave on the south edge. Each bus is spread over the
+whole edge in bit order, with bit 0 at the west end, so bit b of a W-bit bus stands at about
+(b + 0.5)/W of the edge from its west end. Data then crosses each slice from north to south, and
+carries run east-west.
 
 .. list-table:: Tile pins per edge
    :header-rows: 1
@@ -686,7 +762,8 @@ west end, so data crosses each slice from north to south and carries run east-we
      - 317
 
 The pins are on M5, whose vertical tracks have a 48 nm pitch. At one pin every fourth track
-(0.192 um) the north edge needs 89 um of its 114 um and the south edge 61 um.
+(0.192 um) the north edge needs 89 um of its 158 um and the south edge 61 um, so both edges keep
+the widest spacing.
 
 A script places the position, normal and height pipeline registers in bit-sliced columns across the
 short axis, bit 0 at the west end, keyed to register names so that it survives re-synthesis. Each
@@ -697,20 +774,19 @@ Lane group
 ----------
 
 Each lane is a group that runs from west to east. It holds the triangle pair stacked
-(33.25 x 93.6 um, mirrored so its pins face east), a strip of lane logic about 14 um wide (front
-end, tags, bank control, replay queue), the four banks in one column (16.72 x 168 um, pins facing
-west into the strip), a 10 um channel with the return repeaters, and the tile stack (three tiles
-north to south with 10 um channels, 114 x 158 um).
+(33.25 x 94.1 um, mirrored so its pins face east), a strip of lane logic 14 um wide, the four banks
+in one column (16.72 x 169.6 um, pins facing west into the strip), a 10 um repeater channel, and
+the tile stack (three tiles north to south with 10 um channels, 157.6 x 214.4 um).
 
-The width is 33.25 + 14 + 16.72 + 10 + 114 = 188 um, rounded to 190 um with macro halos. The height
-is set by the bank column, 168 um plus 2 um above and below, so 172 um. The macros block M1 to M4
-only, so the return bus crosses the bank column on M5 to M7.
+The width is 33.25 + 14 + 16.72 + 10 + 157.57 = 231.5 um. The height is now set by the tile stack,
+3 x 64.8 + 2 x 10 = 214.4 um, and the bank column and the table pair are centred on it. The macros
+block M1 to M4 only, so the return bus crosses the bank column on M5 to M7.
 
-The lane logic is the densest part of the top. Its registers (tags, replay queue, skid buffer,
-dispatch buses, beat register, slot counts, return pipeline) come to about 3,500 flops per lane,
-about 1,300 um2, and with its logic about 2,000 um2 (estimate) against 2,400 um2 of strip. The strip
-takes the tags, replay queue and front end, and the return pipeline and the per-tile dispatch
-registers go in the channels beside the banks and between the tiles.
+The lane logic no longer fits the strip. The top's own cells come to 14,064 um2, up to about
+3,500 um2 a lane, while the strip has 3,000 um2. The lane logic therefore also fills the repeater
+channel and the two channels between the tiles, which hold about 5,300 um2 more per lane, and the
+fetch-loop registers are placed there on purpose (see Fetch loop, Stage budget). Across the top the
+placed cells take 23.2% of the core outside the macros.
 
 Top
 ---
@@ -722,8 +798,10 @@ the north of the east half holds the 40 x 40 um keep-out in its east corner and 
 with its crossing beside the register pins. The strip along the south of the west half holds the
 AXI reader next to its pins.
 
-The core is then 2 x 190 = 380 um wide and 40 + 2 x 172 = 384 um high, and with margins the die is
-about 390 x 395 um. The keep-out (north-east 40 x 40 um) has no cells and no signal routing.
+The core is 2 x 231.5 + 10 = 473.1 um wide (two groups and a 10 um gap) and 2 x 214.4 + 40 =
+468.8 um high, rounded to 469.3 um on the row grid. With margins of 5.4 um the die is
+483.9 x 480.1 um (0.232 mm2). The plan before the first synthesis had about 390 x 395 um with
+tiles of 114 x 46 um. The keep-out (north-east 40 x 40 um) has no cells and no signal routing.
 
 .. list-table:: Top pins per edge
    :header-rows: 1
@@ -745,9 +823,20 @@ about 390 x 395 um. The keep-out (north-east 40 x 40 um) has no cells and no sig
      - register port (75), cfg_clk, cfg_rst_n
      - 77
 
-The east edge is the busiest. Its 872 pins on 355 um (the keep-out takes the top 40 um) come to one
-pin every 0.4 um, which M4 and M6 carry at one pin per four tracks. The north pins sit west of the
-keep-out beside the register block, and ``clk`` and ``rst_n`` enter mid-west.
+The east edge is the busiest. Its 872 pins on M6 run from the bottom margin to 2 um below the
+keep-out, 432.7 um, which is one pin every 0.50 um. The hit and result pins of lanes 0 and 2 lie in
+the north half of their edges and those of lanes 1 and 3 in the south half. AXI pins lie under the
+west half and the scan pins under the east half. The north pins sit west of the keep-out beside the
+register block, and ``clk`` and ``rst_n`` enter mid-west.
+
+The first top placement, before the last RTL changes, gave a setup WNS of -97.6 ps and a TNS of
+-5,261 ps at the slow corner, and a hold slack of -13.6 ps at the fast corner at the SRAM inputs
+before any hold repair. The worst setup paths were wires that cross the die: lane flags into the
+register block, ``scan_out``, the front end's queue count, and the results of lanes 1 and 3 on their
+way to the east pins. The RTL now registers each of them (a result stage near the tiles and a pin
+register, a pin register behind the hit ready decision, input registers in the register block and
+queue pointers from which the count is derived). These figures use ideal clocks and placement
+parasitics, so they are estimates until the clock tree and routing exist.
 
 Layers and power
 ----------------
