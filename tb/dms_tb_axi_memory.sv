@@ -1,4 +1,4 @@
-// AXI4 read subordinate over a 16 MB texture image
+// AXI4 read subordinate over a 16 MB texture image, seen at address 0 and in a second window
 
 module dms_tb_axi_memory
   import dms_tb_pkg::*;
@@ -22,8 +22,12 @@ module dms_tb_axi_memory
 
   localparam int WORDS = 1 << 19;
   localparam int DEPTH = 64;
+  localparam logic [39:0] HIGH_WINDOW = 40'h55_5600_0000;
 
+  // Both 16 MB windows share the image. Each word remembers the window it was loaded for, so a read
+  // through the other window still counts as outside the image.
   logic [255:0] image [WORDS];
+  logic [1:0]   owner [WORDS];
 
   // settings, written by the test
   int latency_min = 20;
@@ -58,6 +62,7 @@ module dms_tb_axi_memory
   logic [39:0] row_next [LANES];
   int current;
   int last_id;
+  int last_ar_id;
 
   logic        ar_waiting;
   logic [39:0] ar_addr_seen;
@@ -73,15 +78,60 @@ module dms_tb_axi_memory
   task automatic clear_image();
     foreach (image[index]) begin
       image[index] = unloaded(index);
+      owner[index] = 2'd0;
     end
   endtask
 
+  function automatic logic [1:0] window_of(logic [39:0] address);
+    if (address < 40'h100_0000) begin
+      return 2'd1;
+    end
+    if (address >= HIGH_WINDOW && address - HIGH_WINDOW < 40'h100_0000) begin
+      return 2'd2;
+    end
+    return 2'd0;
+  endfunction
+
+  // The image file holds one 256-bit word a line at @ word addresses (byte address / 32), which can
+  // lie in either window, so it is parsed here rather than read with $readmemh.
   task automatic load_image(input string path);
-    $readmemh(path, image);
+    int file;
+    int words;
+    string line;
+    logic [39:0] address;
+    logic [255:0] word;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      error($sformatf("cannot read %s", path));
+      return;
+    end
+    address = '0;
+    words = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "/" || line[0] == "\n") begin
+        continue;
+      end
+      if (line[0] == "@") begin
+        logic [34:0] index;
+        void'($sscanf(line.substr(1, line.len() - 1), "%h", index));
+        address = {index, 5'b0};
+      end else if ($sscanf(line, "%h", word) == 1) begin
+        if (window_of(address) == 2'd0) begin
+          error($sformatf("%s: word at %h lies outside the memory model", path, address));
+        end else begin
+          image[address[23:5]] = word;
+          owner[address[23:5]] = window_of(address);
+          words++;
+        end
+        address += 40'd32;
+      end
+    end
+    $fclose(file);
+    check(words > 0, $sformatf("%s holds no memory word", path));
   endtask
 
   function automatic bit loaded(logic [39:0] address);
-    return address < 40'h100_0000 && image[address[23:5]] != unloaded(int'(address[23:5]));
+    return window_of(address) != 2'd0 && owner[address[23:5]] == window_of(address);
   endfunction
 
   function automatic int outstanding(int id);
@@ -122,6 +172,24 @@ module dms_tb_axi_memory
     end
     row_left[arid] -= beats;
     row_next[arid] = last_byte + 40'd1;
+  endfunction
+
+  // Bursts of different lanes go out round-robin. A lane part way through the bursts of its fill
+  // has one waiting, so no such lane may be passed over after the previous burst's ID.
+  function automatic void check_order();
+    if (last_ar_id >= 0) begin
+      for (int step = 1; step < LANES; step++) begin
+        int id;
+        id = (last_ar_id + step) % LANES;
+        if (id == int'(arid)) begin
+          break;
+        end
+        check(beats_requested[id] % 16 == 0,
+              $sformatf("AR id %0d addr %h went out after id %0d while id %0d, next in round-robin order, was part way through its fill",
+                        arid, araddr, last_ar_id, id));
+      end
+    end
+    last_ar_id = int'(arid);
   endfunction
 
   function automatic bit eligible(int id);
@@ -166,6 +234,7 @@ module dms_tb_axi_memory
       rresp <= 2'b00;
       current = -1;
       last_id = -1;
+      last_ar_id = -1;
       ar_waiting <= 1'b0;
       for (int id = 0; id < LANES; id++) begin
         head[id] = 0;
@@ -194,6 +263,7 @@ module dms_tb_axi_memory
       if (arvalid && arready) begin
         int slot_index;
         check_request();
+        check_order();
         check(count[arid] < DEPTH, $sformatf("more than %0d bursts outstanding on id %0d", DEPTH, arid));
         slot_index = (head[arid] + count[arid]) % DEPTH;
         burst_addr[arid][slot_index] = araddr;

@@ -62,6 +62,7 @@ package dms_tb_pkg;
   int  errors = 0;
   int  checks = 0;
   bit  finishing = 0;
+  bit  scan_shift = 0;
 
   function automatic void error(string text);
     errors++;

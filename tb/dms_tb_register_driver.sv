@@ -15,6 +15,9 @@ module dms_tb_register_driver
 
   localparam int TIMEOUT = 400;
 
+  // settings, written by the test
+  int hold_edges = 0;
+
   longint request_cycle = 0;
   longint ack_cycle = 0;
   int request_edges = 0;
@@ -67,6 +70,22 @@ module dms_tb_register_driver
     read_data = reg_rdata;
     ack_cycle = cycle;
     request_edges = waited;
+
+    // reg_rdata holds the value of the acknowledge for as long as reg_ack stays high
+    repeat (hold_edges) begin
+      @(posedge cfg_clk);
+      if (!cfg_rst_n) begin
+        reg_req <= 1'b0;
+        busy = 0;
+        return;
+      end
+      check(reg_ack, $sformatf("register %s of %h: reg_ack fell while reg_req was still high",
+                               write ? "write" : "read", address));
+      if (!write) begin
+        check(reg_rdata == read_data, $sformatf("register read of %h: reg_rdata changed from %h to %h while reg_ack was high",
+                                                address, read_data, reg_rdata));
+      end
+    end
     reg_req <= 1'b0;
     waited = 0;
     forever begin
@@ -78,6 +97,10 @@ module dms_tb_register_driver
       end
       if (!reg_ack) begin
         break;
+      end
+      if (!write) begin
+        check(reg_rdata == read_data, $sformatf("register read of %h: reg_rdata changed from %h to %h while reg_ack was high",
+                                                address, read_data, reg_rdata));
       end
       if (waited > TIMEOUT) begin
         error($sformatf("register %s of %h: reg_ack stays high after req fell", write ? "write" : "read", address));
@@ -118,7 +141,9 @@ module dms_tb_register_driver
 
   // port checks: no ack without a request, and none while the port is in reset
   always @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (scan_shift) begin
+      reset_edges <= 0;
+    end else if (!cfg_rst_n) begin
       reset_edges <= reset_edges + 1;
     end else begin
       reset_edges <= 0;

@@ -56,7 +56,10 @@ module dms_top_tb;
   logic [7:0]   reg_addr;
   logic [31:0]  reg_wdata;
   logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   dms_top dut (
     .clk         (clk),
@@ -94,10 +97,10 @@ module dms_top_tb;
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
     .reg_rdata   (reg_rdata),
-    .scan_en     (1'b0),
-    .scan_in     (16'h0000),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (scan_out),
-    .test_mode   (1'b0)
+    .test_mode   (test_mode)
   );
 
   dms_tb_axi_memory u_memory (
@@ -195,7 +198,10 @@ module dms_top_tb;
   // Every handshake output is low from the fourth edge of a core reset and for two edges after it.
   always @(posedge clk) begin
     bit quiet;
-    if (!rst_n) begin
+    if (scan_shift) begin
+      core_low_edges = 0;
+      core_high_edges = 0;
+    end else if (!rst_n) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
       if (core_low_edges >= QUIET_AFTER) begin
@@ -725,7 +731,77 @@ module dms_top_tb;
     wait_traffic();
     end_checks();
     check_hit_counters();
+
+    // Results held back on a warm cache: every tile fills all its entries from back-to-back hits, so
+    // each entry is written while the next hit's corners follow in the next cycles. Then they drain.
+    u_scoreboard.ready_percent = 0;
+    enqueue_hits(1, 60);
+    last_progress = cycle;
+    while (cycle - last_progress < 100) @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int in_flight;
+      in_flight = 0;
+      foreach (flight[key]) begin
+        in_flight += (key[30:29] == lane) ? 1 : 0;
+      end
+      $display("workload: lane %0d holds %0d hits with res_ready low", lane, in_flight);
+      check(in_flight >= int'(configuration[3:0]) * int'(configuration[23:16]),
+            $sformatf("workload: lane %0d stopped at %0d hits with res_ready low, before its tiles' entries were all in use",
+                      lane, in_flight));
+    end
+    u_scoreboard.ready_percent = 100;
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
     $display("FIGURE hits_per_kcycle %0d", rate);
+  endtask
+
+  // Chain 15 holds the cfg_clk registers only. In shift mode scan_out[15] must repeat scan_in[15] some
+  // fixed number of cfg_clk edges later, possibly inverted, since the chain's length and the polarity
+  // of its scan flops are set when the flow stitches it. Both resets are low throughout, and the core
+  // is reset again afterwards because shifting scrambles every register.
+  task automatic scan_flush();
+    localparam int EDGES = 240;
+    localparam int LONGEST = 120;
+    bit driven [EDGES];
+    bit seen [EDGES];
+    int delay_found;
+    bit inverted;
+    scan_shift = 1;
+    scan_en <= 1'b1;
+    test_mode <= 1'b1;
+    for (int edge_number = 0; edge_number < EDGES; edge_number++) begin
+      @(posedge cfg_clk);
+      seen[edge_number] = scan_out[15];
+      driven[edge_number] = 1'($urandom_range(1));
+      scan_in[15] <= driven[edge_number];
+    end
+    delay_found = -1;
+    inverted = 0;
+    for (int delay = 1; delay <= LONGEST && delay_found < 0; delay++) begin
+      for (int polarity = 0; polarity < 2 && delay_found < 0; polarity++) begin
+        bit same;
+        same = 1;
+        for (int edge_number = delay; edge_number < EDGES && same; edge_number++) begin
+          same = seen[edge_number] == (driven[edge_number - delay] ^ 1'(polarity));
+        end
+        if (same) begin
+          delay_found = delay;
+          inverted = 1'(polarity);
+        end
+      end
+    end
+    check(delay_found > 0, $sformatf("scan chain 15: scan_out[15] does not repeat scan_in[15] within %0d cfg_clk edges",
+                                     LONGEST));
+    $display("scan: chain 15 passes scan_in[15] to scan_out[15] in %0d cfg_clk edges, %s", delay_found,
+             inverted ? "inverted" : "not inverted");
+    @(posedge cfg_clk);
+    scan_en <= 1'b0;
+    test_mode <= 1'b0;
+    scan_in <= '0;
+    @(posedge cfg_clk);
+    scan_shift = 0;
+    last_progress = cycle;
   endtask
 
   task automatic run_regs();
@@ -736,6 +812,7 @@ module dms_top_tb;
     int status_checks;
     logic [7:0] unmapped [8] = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h7C, 8'h80, 8'hC4, 8'hFC};
     open_case("directed", 0, 0);
+    scan_flush();
 
     // a read in the first cfg_clk cycle after reset
     fork
@@ -903,6 +980,37 @@ module dms_top_tb;
     wait_traffic();
     end_checks();
     check_hit_counters();
+
+    // A counter read whose requester holds reg_req while a core reset clears the counter and the core
+    // acknowledges again: reg_rdata must keep the value of the first acknowledge.
+    begin
+      int busiest;
+      logic [31:0] count;
+      busiest = 0;
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (lane_results[lane] - results_at_reset[lane] > lane_results[busiest] - results_at_reset[busiest]) begin
+          busiest = lane;
+        end
+      end
+      count = 32'(lane_results[busiest] - results_at_reset[busiest]);
+      check(count > 0, "core_reset: no lane has counted a hit since the last reset");
+      fork
+        begin
+          @(posedge cfg_clk);
+          u_registers.hold_edges = 16;
+          u_registers.access(0, HIT_COUNT_ADDRESS + 8'(4 * busiest), '0, value, completed);
+          u_registers.hold_edges = 0;
+          check(completed && value == count,
+                $sformatf("HIT_COUNT[%0d] read before a core reset returned %h, expected %h", busiest, value, count));
+        end
+        begin
+          while (!reg_ack) @(posedge clk);
+          core_reset(30);
+        end
+      join
+      while (!u_loader.idle()) @(posedge clk);
+      register_expect(HIT_COUNT_ADDRESS + 8'(4 * busiest), 32'h0, '1, "HIT_COUNT after the core reset");
+    end
   endtask
 
   task automatic cfg_reset_pulse(input int length);
