@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 PYTHON ?= python3
-JOBS ?= 4
+JOBS ?= 6
 
 .PHONY: all test model-test cases model function early check-floorplan signoff views clean
 all: test
@@ -19,14 +19,15 @@ cases:
 
 # Murphi models of the lane cache protocol (outside CI)
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi model
 
-# lock, design and bench, with mutants
+# lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/dms_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/dms_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps before routing, on every level
-early: tile-place top-synth
+early: tile-place tile-views top-synth
 	signoff run signoff/dms_tile.toml -j $(JOBS) --early build/dms_tile/place/dms_tile.odb --out build/signoff/early_tile
 	signoff run signoff/dms_top.toml -j $(JOBS) --early build/dms_top/synth/dms_top.synth.v --out build/signoff/early_top
 
@@ -51,4 +52,4 @@ pictures:
 	  $(OPENROAD) build/pictures/$$level.tcl > build/pictures/$$level.log 2>&1; \
 	done
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_tile.def runs/dms_tile_place.png 1200 $(PICTURE_LEFS)
-	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_top.def runs/dms_top_place.png 1000 $(PICTURE_LEFS) build/dms_tile/views/dms_tile.lef
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_top.def runs/dms_top_place.png 1000 $(PICTURE_LEFS) $(abspath build/dms_tile/views/dms_tile.lef)

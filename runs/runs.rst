@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+One row for each run that reached a stage. Timing is at SS (setup, 1.0 GHz, 5% OCV, 30 ps
+uncertainty) and FF (hold), with ideal clocks and placement parasitics until the clock tree exists,
+so every slack below is an estimate. The SRAMs have a typical-only view with a 10% derate. Hold is
+before any hold repair. Overflow and DRC counts wait for global and detailed routing, which no run
+has reached yet. Each run that decided something has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 11 10 9 8 16
+
+   * - run (record)
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first synthesis (first_synthesis)
+     - dms_tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,645 (39,608 cells)
+   * - first synthesis (first_synthesis)
+     - dms_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,064 (104,761 cells)
+   * - tile placement 1 (tile_place_1)
+     - dms_tile
+     - global and detailed placement
+     - 0.0
+     - 0
+     - -0.4
+     - not routed
+     - not routed
+     - 6,393 (65.7%)
+   * - top placement 1 (top_place_1)
+     - dms_top
+     - global and detailed placement
+     - -97.6
+     - -5,261
+     - -13.6
+     - not routed
+     - not routed
+     - 17,594 (23.2%)
