@@ -258,7 +258,14 @@ drop between beats. Each beat is transferred at a rising edge where ``tri_valid`
 are both high. The stream is shared by the four lanes, and records are loaded in the order they are
 sent. Beats enter a two-entry buffer behind the pin register. ``tri_ready`` is low while that buffer
 is full, and because it is registered it already falls when the first beat has to wait there, so
-the second entry takes the beat transferred in that cycle.
+the second entry takes the beat transferred in that cycle. From the buffer a beat goes to its lane
+through a send register, against one credit for the lane's own beat register, and the credit comes
+back through a register on each side. A lane therefore takes at most one beat every three cycles,
+and a record sent back to back on one lane takes about fifteen cycles. Loading is not on the hit
+path, so this rate costs no throughput.
+
+A record is written into the table at the latest 32 ``clk`` cycles after its beat 3 is transferred.
+A core reset in that time, or during the record, can leave the slot with a mix of old and new words.
 
 A hit uses its slot's record as it stood when the hit was accepted. A hit accepted at the pins in
 the same cycle as beat 0 or earlier uses the old record, and one accepted in a later cycle uses the
@@ -390,8 +397,8 @@ rising edge of ``clk`` at which ``rst_n`` is sampled low, at the latest, until a
 after ``rst_n`` is sampled high again. A transfer taken in the first four edges of a reset is lost
 with the rest of the traffic in flight. The reset clears the lanes,
 the cache tags (all invalid), the tiles, the reader and the counters. Hits and results in flight are
-lost. The triangle tables keep their contents, but a slot whose load the reset cut short must be
-loaded again. During a configuration reset ``reg_ack`` is low, and core traffic goes on.
+lost. The triangle tables keep their contents, but a slot whose load the reset cut short (see
+Triangle stream) must be loaded again. During a configuration reset ``reg_ack`` is low, and core traffic goes on.
 
 Register map
 ============

@@ -167,8 +167,16 @@ module dms_lane_cache #(
   assign enqueue_slot = match_any ? match_slot : victim_slot;
 
   // one-hot forms keep the slot encoder out of the counter and tag updates
+  // A fetch holds the slot it matches unless it hits there, or the victim
+  // when it matches nothing. Both terms are written per slot so that the
+  // tag compare does not pass through fetch_hit on the way to the counters.
   assign allocate_slot = allocate ? victim_onehot : '0;
-  assign enqueue_hold = fetch_miss ? (match | allocate_slot) : '0;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : hold
+    assign enqueue_hold[s] = request_valid_q
+                          && ((match[s] && (slot_filling_q[s] || fill_beat_valid))
+                              || (!match_any && victim_onehot[s]));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,9 +197,8 @@ module dms_lane_cache #(
     .clk              (clk),
     .rst_n            (rst_n),
     .request_valid    (request_valid_q),
-    .request_ray      (request_hit_q[47:19]),
+    .request_hit      (request_hit_q),
     .enqueue          (fetch_miss),
-    .enqueue_hit      (request_hit_q),
     .enqueue_has_slot (enqueue_has_slot),
     .enqueue_slot     (enqueue_slot),
     .enqueue_hold     (enqueue_hold),
@@ -522,6 +529,7 @@ module dms_lane_cache #(
       assert (!(fill_beat_valid && (fill_head_q == fill_issue_q)));
       assert (!(fill_beat_valid && !slot_filling_q[fill_slot]));
       assert (!(allocate && ((fill_tail_q - fill_head_q) == 5'd16)));
+      assert (enqueue_hold == (fetch_miss ? (match | allocate_slot) : '0));
       // a replay finds the slot it held, unless an invalidate cleared it
       assert (!(arrive_held && (slot_filling_q[arrive_slot] || (slot_valid_q[arrive_slot] && !match[arrive_slot]))));
     end

@@ -13,9 +13,8 @@ module dms_lane_cache_replay #(
 
   // tag stage
   input  logic                     request_valid,
-  input  logic [28:0]              request_ray,
+  input  logic [47:0]              request_hit,
   input  logic                     enqueue,
-  input  logic [47:0]              enqueue_hit,
   input  logic                     enqueue_has_slot,
   input  logic [$clog2(SLOTS)-1:0] enqueue_slot,
   input  logic [SLOTS-1:0]         enqueue_hold,
@@ -58,11 +57,16 @@ module dms_lane_cache_replay #(
   assign arrive_slot = entry_slot_q[arrive_index];
   assign arrive = request_valid
                && (arrive_q != offer_q)
-               && (entry_hit_q[arrive_index][47:19] == request_ray);
+               && (entry_hit_q[arrive_index][47:19] == request_hit[47:19]);
 
+  // Every fetch at the tags is written at the tail, and only a miss moves the
+  // tail, which keeps the hit and miss decision off the write enables. The
+  // tail entry is free whenever a fetch arrives: with a full queue every
+  // credit is held by an entry, so the fetch is the oldest taken replay and
+  // leaves its entry in the same cycle.
   always_ff @(posedge clk) begin
-    if (enqueue) begin
-      entry_hit_q[tail_index] <= enqueue_hit;
+    if (request_valid) begin
+      entry_hit_q[tail_index] <= request_hit;
       entry_has_slot_q[tail_index] <= enqueue_has_slot;
       entry_slot_q[tail_index] <= enqueue_slot;
     end
@@ -108,7 +112,9 @@ module dms_lane_cache_replay #(
 
   // replays held per slot, from enqueue until the replay reaches the tags
   // A slot is released one cycle after its replay passes the tags, which
-  // keeps the ray compare out of the counter update.
+  // keeps the ray compare out of the counter update. The locked flag and a
+  // flag for a count of one are kept in registers beside each count, and
+  // the late hold term only selects among values prepared from registers.
   logic          release_q;
   logic [SW-1:0] release_slot_q;
   logic [CW-1:0] held_q [SLOTS];
@@ -126,21 +132,43 @@ module dms_lane_cache_replay #(
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : held
-    logic add;
-    logic remove;
+    logic          add;
+    logic          remove;
+    logic          locked_q;
+    logic          single_q;
+    logic [CW-1:0] count_up;
+    logic [CW-1:0] count_down;
+    logic [CW-1:0] count_added;
+    logic [CW-1:0] count_kept;
+    logic          single_added;
+    logic          single_kept;
+    logic          locked_kept;
 
     assign add = enqueue_hold[s];
     assign remove = release_q && (release_slot_q == SW'(s));
 
+    // next values without and with a new hold
+    assign count_up = held_q[s] + CW'(1);
+    assign count_down = held_q[s] - CW'(1);
+    assign count_added = remove ? held_q[s] : count_up;
+    assign count_kept = remove ? count_down : held_q[s];
+    assign single_added = remove ? single_q : !locked_q;
+    assign single_kept = remove ? (held_q[s] == CW'(2)) : single_q;
+    assign locked_kept = locked_q && !(remove && single_q);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_q[s] <= '0;
+        locked_q <= 1'b0;
+        single_q <= 1'b0;
       end else begin
-        held_q[s] <= held_q[s] + CW'(add) - CW'(remove);
+        held_q[s] <= add ? count_added : count_kept;
+        locked_q <= add || locked_kept;
+        single_q <= add ? single_added : single_kept;
       end
     end
 
-    assign slot_locked[s] = held_q[s] != '0;
+    assign slot_locked[s] = locked_q;
   end
 
   // checks
@@ -148,9 +176,18 @@ module dms_lane_cache_replay #(
 
   assign occupancy = tail_q - arrive_q;
 
+  for (genvar s = 0; s < SLOTS; s++) begin : held_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (held[s].locked_q == (held_q[s] != '0));
+        assert (held[s].single_q == (held_q[s] == CW'(1)));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(enqueue && !arrive && (occupancy == (PW + 1)'(DEPTH))));
+      assert (!(request_valid && !arrive && (occupancy == (PW + 1)'(DEPTH))));
       assert (occupancy <= (PW + 1)'(DEPTH));
       assert (!(taken && (offer_q == tail_q)));
       assert (!(replay_valid_q && entry_has_slot_q[offer_q[PW-1:0]]

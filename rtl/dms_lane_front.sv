@@ -19,7 +19,7 @@ module dms_lane_front #(
   input  logic [47:0]             hit_data,
 
   input  logic                    tri_valid,
-  output logic                    tri_ready,
+  output logic                    tri_credit,
   input  logic [5:0]              tri_slot,
   input  logic [1:0]              tri_beat,
   input  logic [127:0]            tri_data,
@@ -177,12 +177,18 @@ module dms_lane_front #(
   // Odd beats stay in the register until their table word is written: word A
   // two edges after arrival and word B three, the first cycle blocking the
   // dispatch decision whose reads would meet the write.
+  // The top sends a beat only against this register's one credit, so a beat
+  // is always taken. Beats 1 to 3 leave at most three edges after arrival,
+  // and a returned credit takes three edges to bring the next beat in, so
+  // their credit goes back at arrival. Beat 0 waits for its slot and returns
+  // the credit as it leaves.
   logic         tri_in_valid_q;
   logic [1:0]   tri_in_beat_q;
   logic [5:0]   tri_in_slot_q;
   logic [127:0] tri_in_data_q;
   logic [1:0]   tri_in_age_q;
   logic         tri_load;
+  logic         tri_credit_q;
   logic         tri_in_clk;
   logic         tri_consume;
   logic         beat0_go;
@@ -203,8 +209,7 @@ module dms_lane_front #(
     endcase
   end
 
-  assign tri_ready = !tri_in_valid_q || tri_consume;
-  assign tri_load = tri_valid && tri_ready;
+  assign tri_load = tri_valid;
 
   dms_clock_gate u_tri_in_gate (
     .clk         (clk),
@@ -218,6 +223,16 @@ module dms_lane_front #(
     tri_in_beat_q <= tri_beat;
     tri_in_slot_q <= tri_slot;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tri_credit_q <= 1'b0;
+    end else begin
+      tri_credit_q <= (tri_load && (tri_beat != 2'd0)) || (tri_consume && (tri_in_beat_q == 2'd0));
+    end
+  end
+
+  assign tri_credit = tri_credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -616,6 +631,8 @@ module dms_lane_front #(
       assert (!(new_take && (flight_used_q == '1)));
       assert (queue_count <= 4'(QUEUE_DEPTH));
       assert (!(tri_consume && (tri_in_beat_q == 2'd0)) || (tri_in_slot_q == pending_slot_q));
+      assert (!(tri_load && tri_in_valid_q && !tri_consume));
+      assert (!(tri_load && tri_consume && (tri_in_beat_q == 2'd0)));
       assert (!(decide && (pick & (select_tile_q | select_tile_prev_q)) != '0));
     end
   end

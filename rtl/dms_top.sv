@@ -1,9 +1,10 @@
 // Cuenca-DMS control top: four lanes of front end, texel cache and result
 // port, each with its tiles, one AXI read manager and the register file.
-// The triangle stream is taken at the pins into a two-entry buffer and
-// steered to the lane that tri_lane names. Beat 0 of every record also marks
-// the lane's hit queue in the cycle it leaves the pin register, which fixes
-// the order of the record against that lane's hits.
+// The triangle stream is taken at the pins into a two-entry buffer, and its
+// head leaves through a register to the lane that tri_lane names whenever
+// that lane has a credit. Beat 0 of every record also marks the lane's hit
+// queue in the cycle it leaves the pin register, which fixes the order of
+// the record against that lane's hits.
 
 module dms_top #(
   parameter int TILES_PER_LANE = 3
@@ -124,7 +125,7 @@ module dms_top #(
   logic         tri_head_valid;
   logic [137:0] tri_head;
   logic [1:0]   tri_head_lane;
-  logic [3:0]   lane_tri_ready;
+  logic [3:0]   tri_credit;
   logic         tri_send;
   logic         tri_push;
   logic         tri_pop;
@@ -133,7 +134,7 @@ module dms_top #(
   assign tri_head_valid = (tri_count_q != 2'd0) || tri_taken;
   assign tri_head = (tri_count_q != 2'd0) ? tri_buffer[tri_read_q] : tri_pin_word;
   assign tri_head_lane = tri_head[137:136];
-  assign tri_send = tri_head_valid && lane_tri_ready[tri_head_lane];
+  assign tri_send = tri_head_valid && tri_credit[tri_head_lane];
   assign tri_pop = tri_send && (tri_count_q != 2'd0);
   assign tri_push = tri_taken && !(tri_send && (tri_count_q == 2'd0));
   assign tri_count_next = tri_count_q + {1'b0, tri_push} - {1'b0, tri_pop};
@@ -169,6 +170,54 @@ module dms_top #(
       tri_read_q <= tri_read_q ^ tri_pop;
       tri_count_q <= tri_count_next;
       tri_ready_q <= ({1'b0, tri_count_next} + {2'b00, tri_ready_q}) <= 3'd1;
+    end
+  end
+
+  // beats toward the lanes
+  // The lane fronts sit up to the die width away from the pins, so nothing
+  // from a lane reaches the buffer logic in the same cycle. A beat leaves
+  // through a register, and each lane has one credit for its own beat input
+  // register. The credit comes back through a register on each side.
+  logic [3:0]   lane_tri_credit;
+  logic [3:0]   tri_credit_seen_q;
+  logic [3:0]   tri_credit_q;
+  logic [3:0]   tri_send_lane;
+  logic [3:0]   tri_out_valid_q;
+  logic [135:0] tri_out_word_q;
+  logic         tri_out_clk;
+
+  assign tri_credit = tri_credit_q | tri_credit_seen_q;
+
+  for (genvar k = 0; k < 4; k++) begin : tri_select
+    assign tri_send_lane[k] = tri_send && (tri_head_lane == 2'(k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tri_credit_seen_q <= '0;
+      tri_credit_q <= '1;
+      tri_out_valid_q <= '0;
+    end else begin
+      tri_credit_seen_q <= lane_tri_credit;
+      tri_credit_q <= tri_credit & ~tri_send_lane;
+      tri_out_valid_q <= tri_send_lane;
+    end
+  end
+
+  dms_clock_gate u_tri_out_gate (
+    .clk         (clk),
+    .enable      (tri_send),
+    .test_enable (scan_en),
+    .gated_clk   (tri_out_clk)
+  );
+
+  always_ff @(posedge tri_out_clk) begin
+    tri_out_word_q <= tri_head[135:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert ((tri_credit_q & tri_credit_seen_q) == '0);
     end
   end
 
@@ -261,7 +310,7 @@ module dms_top #(
       end
     end
 
-    assign tri_lane_valid = tri_head_valid && (tri_head_lane == 2'(k));
+    assign tri_lane_valid = tri_out_valid_q[k];
     assign load_mark_valid = tri_taken && (tri_pin_lane_q == 2'(k)) && (tri_pin_beat_q == 2'd0);
 
     dms_lane_front #(
@@ -274,10 +323,10 @@ module dms_top #(
       .hit_ready       (hit_ready[k]),
       .hit_data        (hit_data[48*k+47:48*k]),
       .tri_valid       (tri_lane_valid),
-      .tri_ready       (lane_tri_ready[k]),
-      .tri_slot        (tri_head[135:130]),
-      .tri_beat        (tri_head[129:128]),
-      .tri_data        (tri_head[127:0]),
+      .tri_credit      (lane_tri_credit[k]),
+      .tri_slot        (tri_out_word_q[135:130]),
+      .tri_beat        (tri_out_word_q[129:128]),
+      .tri_data        (tri_out_word_q[127:0]),
       .load_mark_valid (load_mark_valid),
       .load_mark_slot  (tri_pin_slot_q),
       .disp_valid      (disp_valid),

@@ -65,7 +65,7 @@ module dms_tb_triangle_loader
       record_queue.push_front(record);
     end
     for (int n = 0; n < 3; n++) begin
-      if (recent[n] >= 0 && cycle - recent_cycle[n] < 8) begin
+      if (recent[n] >= 0 && cycle - recent_cycle[n] < 32) begin
         record_started[recent[n]] = 0;
         record_queue.push_front(recent[n]);
       end

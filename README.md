@@ -18,7 +18,23 @@ typical-only view, so they are estimates. Each figure names the run in `runs/` t
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-SEE_TABLE
+| core clock, tile | 1.0 GHz at SS, WNS no worse than -50 ps at placement | WNS 0.0 ps (worst path +9.0 ps), ideal clocks | tile_place_1 | 75370c9 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | WNS -190.5 ps, TNS -7,626 ps (open) | top_place_2 | 4ad31bd |
+| hold at FF | 8 ps uncertainty, no violation | tile -0.4 ps, top -14.8 ps before hold repair (open) | tile_place_1, top_place_2 | 75370c9, 4ad31bd |
+| throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 665008f |
+| fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 665008f |
+| SLVT share | at most 25% of cells | tile 7.5%, top 9.5% (placed) | tile_place_1, top_place_2 | 75370c9, 4ad31bd |
+| tile utilization | 58% | 58.0% of the core by synthesized area; 65.7% after taps, scan swap and repair | tile_place_1 | 75370c9 |
+| tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
+| top cells | planned 38,000 (estimate 19,000) | 113,376 at synthesis (open) | top_place_2 | 4ad31bd |
+| channels between tiles | at most 10 um | passes the floorplan check | top_place_2 | 4ad31bd |
+| north-east keep-out | 40 x 40 um free of cells and signal routing | passes the floorplan check (placement; routing not yet) | top_place_2 | 4ad31bd |
+| register slots | within 2 um in the routed tile | 2,234 registers on their slots after placement; not routed yet | tile_place_1 | 75370c9 |
+| layers | tile M1-M5, top M1-M7, supply M8-M9 | set in the flow and held by the floorplan check; not routed yet | tile_place_1, top_place_2 | 75370c9, 4ad31bd |
+| port budgets, constraints | the specification's limits | `signoff --early` passes on the placed tile and the synthesized top | CI check | b7e7d38 |
+| RTL coverage | 90% of lines and branches | 100% and 100% | CI check | b7e7d38 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught (100%, no survivor) | CI check | b7e7d38 |
+| static IR drop | 1% tile, 2% top | not run yet | | |
 
 ## Documents
 
@@ -64,4 +80,17 @@ Other targets: `make model` (Murphi, outside CI), `make cases`, `make tile-place
 
 ## Open items
 
-SEE_OPEN
+Every check that a whole `signoff run` would still fail is listed, with its reason, in
+`signoff/pending`. In short:
+
+- No level has a clock tree, routing or GDS yet, so timing, layout, deck, power and IR checks have
+  not run. Scan chains are planned and the flops swapped to scan flops, but not stitched.
+- The top misses setup at placement (-190.5 ps at SS in top_place_2), mostly from logic that
+  legalization moved away from its lane; the flow and RTL changes that follow are in the record.
+- The top's own logic is 113,376 cells against the specification's planned 38,000, so its size
+  check fails. The tile is 39,608 cells against the 26,000 estimate. The sizes in the specification
+  were derived again from this count, and `TILES_PER_LANE` stays 3 (580,057 cells in all at first
+  synthesis, against 331,000 in the requirements).
+- Hold has not been repaired at either level.
+- The tile's RTL assertions can fire from a random start state before its reset register has acted,
+  which the gate-level simulation check will meet.
