@@ -392,7 +392,11 @@ eight-entry hit queue keeps room for the hits that arrive while a low ready trav
 
 The triangle stream is taken at the top's pins into a two-entry buffer and steered to the lane that
 ``tri_lane`` names. ``tri_ready`` is registered, so it falls as soon as a beat has to wait in the
-buffer, and the second entry takes the beat transferred in that cycle. A hit uses its slot's record
+buffer, and the second entry takes the beat transferred in that cycle. The lanes of the east half
+are up to 560 um from these pins, so a beat leaves the buffer through a send register and only
+against a credit for its lane's beat register. The credit returns through a register in the lane
+and another at the pins, which keeps every path between a lane and the pin logic within one
+register stage. A lane then takes one beat every three cycles at most. A hit uses its slot's record
 as it stood when the hit was accepted. Every beat 0, as it leaves the pin register, puts a marker
 into its lane's hit queue behind the hits taken up to then, so a hit taken in the same cycle as beat
 0 or earlier uses the old record. The front end keeps the slots of the new hits that have not yet
