@@ -34,7 +34,6 @@ early: tile-place tile-views top-synth
 	signoff run signoff/dms_top.toml -j $(JOBS) --early build/dms_top/synth/dms_top.synth.v --out build/signoff/early_top
 
 # the command CI runs; the top's floorplan is checked on its power-grid database
-test: TOP_CHECK_STAGE = pdn
 test: model-test function early check-floorplan
 
 clean:

@@ -86,8 +86,8 @@ check-floorplan-tile: tile-place
 	$(call flow_env,dms_tile) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The top's pins, macros, keep-out and chains are all set by its power grid
-# stage, so TOP_CHECK_STAGE=pdn gives a quicker check than the placed top.
-TOP_CHECK_STAGE ?= place
+# stage, so the check reads that database by default (TOP_CHECK_STAGE=place for the placed top).
+TOP_CHECK_STAGE ?= pdn
 check-floorplan-top: top-$(TOP_CHECK_STAGE)
 	$(call flow_env,dms_top) FLOW_CHECK_DB=build/dms_top/$(TOP_CHECK_STAGE)/dms_top.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
