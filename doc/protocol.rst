@@ -219,7 +219,7 @@ Replay after an invalidate (finding 1):
 
 1. Warm texture tile W on one lane, then hold that lane's ``res_ready`` low.
 2. Send one hit on a cold tile A, followed by enough hits on W to fill every result entry of the
-   lane's tiles (3 x 8). The hit on A misses, and its replay cannot be dispatched because no tile has a
+   lane's tiles (3 x 11). The hit on A misses, and its replay cannot be dispatched because no tile has a
    free entry.
 3. Once the fill of A has completed, rewrite the memory of A and write CTRL.INVALIDATE.
 4. Raise ``res_ready``. The hit on A must complete after a second fill of A, with old or new data.
@@ -250,3 +250,17 @@ Replay queue full:
 
 1. Send 80 hits on one tile with a cold cache and a fabric latency of 200 cycles.
 2. The queue fills to 16 entries, no hit is lost, and all 80 complete after one fill.
+
+The testbench covers the first three scenarios as follows:
+
+* Replay after an invalidate runs at the end of ``+test=invalidate`` on lane 0. The fill of A takes
+  200 cycles, so every result entry is taken before it returns. The run checks that A completes after
+  exactly two fills of A and that a later hit on A reads the new data.
+* Invalidate during a fill follows it in ``+test=invalidate`` on lane 1, with a fabric latency of 60
+  to 80 cycles. The R channel pauses after the fourth beat of B's fill until CTRL.INVALIDATE has been
+  written, and the run checks that INVALIDATE_BUSY is high then, that B is fetched exactly twice and
+  that no hit returns the old data.
+* Eviction between replay and tag stage is the second phase of ``+test=thrash``: 3,000 hits on 20
+  tiles of lane 0 and 750 on 28 tiles of lane 1, with 2 to 8 cycles of fabric latency and gaps in 30%
+  of the hit cycles. The run prints the fills, the new hits taken during a fill and the gap cycles of
+  each lane and fails if any of them stays near zero.

@@ -168,18 +168,26 @@ def per_lane(hits):
     return counts
 
 
-def write_case(root, case, memories, coverage, order_text):
+def write_case(root, case, memories, coverage, order_text, phase_memories=None, older_memories=None):
+    """Memories are written as mem.hex, mem2.hex and so on. Phase n is checked against phase_memories[n],
+    else the nth memory or the last one, and a phase in older_memories also gets expectN_old.hex."""
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     facts = []
     for number, phase in enumerate(case.phases):
         suffix = "" if number == 0 else str(number + 1)
-        memory = memories[min(number, len(memories) - 1)]
+        if phase_memories:
+            memory = phase_memories[number]
+        else:
+            memory = memories[min(number, len(memories) - 1)]
         results = expected(phase["hits"], memory, coverage)
         if phase["tri"]:
             write_lines(os.path.join(folder, "tri%s.hex" % suffix), tri_lines(phase["tri"]))
         write_lines(os.path.join(folder, "hits%s.hex" % suffix), hit_lines(phase["hits"]))
         write_lines(os.path.join(folder, "expect%s.hex" % suffix), expect_lines(results))
+        if older_memories and number in older_memories:
+            older = expected(phase["hits"], older_memories[number], coverage)
+            write_lines(os.path.join(folder, "expect%s_old.hex" % suffix), expect_lines(older))
         tiles, crossing, burst_counts = fill_statistics(phase["hits"])
         lanes = per_lane(phase["hits"])
         lane_tiles = [len({model.geometry(word, record).tag for lane, word, record in phase["hits"]
@@ -480,6 +488,17 @@ def case_thrash():
     case.notes.append("Each lane cycles three times through 40 triangles in 40 different cached tiles of "
                       "one 256-texel texture, more than its 16 cache slots, so nearly every hit misses "
                       "and replays.")
+
+    # random slots on a few more tiles than the cache holds, for short fills and a gappy hit stream
+    case.new_phase()
+    for number in range(3000):
+        case.hit(0, rng.randint(0, 19), *random_level_index(rng))
+        if number % 4 == 3:
+            case.hit(1, rng.randint(0, 27), *random_level_index(rng))
+    case.notes.append("hits2.hex sends 3000 hits on slots 0 to 19 of lane 0 (20 cached tiles) and 750 on "
+                      "slots 0 to 27 of lane 1 (28 cached tiles) in random order. Meant for a fabric "
+                      "latency of 2 to 8 cycles and gaps in the hit stream, so that new hits and replays "
+                      "meet at the tags while slots are evicted.")
     return case
 
 
@@ -617,6 +636,60 @@ def case_invalidate():
     return case, order, changed, rewritten
 
 
+def invalidate_scenarios(case):
+    """Phases 3 to 7 of the invalidate case: a replay held back by res_ready across an invalidate on
+    lane 0, and an invalidate in the middle of a fill on lane 1."""
+    rng = random.Random(83)
+    steady = case.textures[(0x880000, 7)]
+    first = case.texture(0x900000, 7, seed=103)
+    second = case.texture(0x940000, 7, seed=104)
+    first_new = Texture(first.base, first.log2_size, seed=203)
+    second_new = Texture(second.base, second.log2_size, seed=204)
+    case.new_phase()
+    for lane, slot, texture, spot in ((0, 6, steady, (60, 90)), (0, 7, first, (30, 40)),
+                                      (1, 6, second, (70, 20))):
+        tex = window_tex(rng, spot[0], spot[1], 0, spread=12)
+        case.load(lane, slot, random_vertices(rng, tex, 300000), texture.attributes(12000, -3000))
+    case.hit(0, 6, *random_level_index(rng))
+    case.new_phase()
+    case.hit(0, 7, *random_level_index(rng))
+    for _ in range(60):
+        case.hit(0, 6, *random_level_index(rng))
+    case.new_phase()
+    case.hit(0, 7, *random_level_index(rng))
+    case.new_phase()
+    for _ in range(12):
+        case.hit(1, 6, *random_level_index(rng))
+    case.new_phase()
+    for _ in range(8):
+        case.hit(1, 6, *random_level_index(rng))
+    case.notes += [
+        "Phases 3 to 5 use tile W (slot 6, unchanged) and tile A (slot 7) of lane 0, which mem3.hex",
+        "rewrites. Phases 6 and 7 use tile B (slot 6) of lane 1, which mem4.hex rewrites. A and B are",
+        "on textures of their own, so each rewrite touches exactly one tile.",
+    ]
+    order = [
+        "Phases 3 to 7 follow on lane 0 and then lane 1, with tri3.hex loaded first. Send hits3.hex to",
+        "warm W. Hold res_ready of lane 0 low and send hits4.hex (A, then 60 hits on W that fill every",
+        "result entry). Once A's fill has landed, write mem3.hex and CTRL.INVALIDATE, then raise",
+        "res_ready. A's result is expect4.hex (new data) or expect4_old.hex (old data), and it must come",
+        "after a second fill of A. After INVALIDATE_BUSY falls send hits5.hex (new data only). Then",
+        "send hits6.hex on a cold B with a fabric latency of at least 60 cycles, write mem4.hex and",
+        "CTRL.INVALIDATE after the fourth beat of B's fill, and expect B to be fetched again",
+        "(expect6.hex, or expect6_old.hex for data fetched before the rewrite). After INVALIDATE_BUSY",
+        "falls send hits7.hex (new data only).",
+    ]
+    return order, first, first_new, second, second_new
+
+
+def overlay(memory, *others):
+    merged = model.Memory()
+    merged.words = dict(memory.words)
+    for other in others:
+        merged.words.update(other.words)
+    return merged
+
+
 def case_workload():
     case = Case("workload", 97)
     rng = case.rng
@@ -659,7 +732,8 @@ def main():
     for builder in (case_random, case_thrash, case_edges, case_coldhot, case_workload):
         case = builder()
         memory = model.Memory()
-        build_memory(case, case.phases[0]["hits"], memory)
+        for phase in case.phases:
+            build_memory(case, phase["hits"], memory)
         total += write_case(arguments.out, case, [memory], model.Coverage(), default_order)
         sizes[case.name] = case.hit_count()
 
@@ -671,13 +745,24 @@ def main():
     sizes[case.name] = case.hit_count()
 
     case, order, changed, rewritten = case_invalidate()
+    more_order, first, first_new, second, second_new = invalidate_scenarios(case)
     before = model.Memory()
     after = model.Memory()
+    first_rewrite = model.Memory()
+    second_rewrite = model.Memory()
     for phase in case.phases:
         build_memory(case, phase["hits"], before)
         build_memory(case, phase["hits"], after, {changed: rewritten})
+    build_memory(case, case.phases[3]["hits"], first_rewrite, {first: first_new})
+    build_memory(case, case.phases[5]["hits"], second_rewrite, {second: second_new})
     assert set(before.words) == set(after.words)
-    total += write_case(arguments.out, case, [before, after], model.Coverage(), order)
+    assert set(first_rewrite.words) <= set(after.words) and set(second_rewrite.words) <= set(after.words)
+    assert not set(first_rewrite.words) & set(second_rewrite.words)
+    third = overlay(after, first_rewrite)
+    fourth = overlay(third, second_rewrite)
+    total += write_case(arguments.out, case, [before, after, first_rewrite, second_rewrite], model.Coverage(),
+                        order + [""] + more_order, [before, after, after, third, third, fourth, fourth],
+                        {3: after, 5: third})
     sizes[case.name] = case.hit_count()
 
     for name, count in sizes.items():

@@ -20,6 +20,9 @@ package dms_tb_pkg;
   logic [1:0]   hit_lane   [MAX_HITS];
   logic [47:0]  hit_word   [MAX_HITS];
   logic [215:0] hit_expect [MAX_HITS];
+  logic [215:0] hit_old    [MAX_HITS];
+  bit           hit_has_old [MAX_HITS];
+  bit           hit_got_old [MAX_HITS];
   int           hit_phase  [MAX_HITS];
   int           hit_record [MAX_HITS];
   int           hit_blocks [MAX_HITS];
@@ -37,13 +40,14 @@ package dms_tb_pkg;
   // staging for $readmemh
   logic [55:0]  hit_lines    [MAX_HITS];
   logic [223:0] expect_lines [MAX_HITS];
+  logic [223:0] old_lines    [MAX_HITS];
   logic [527:0] tri_lines    [MAX_RECORDS];
 
   // stimulus
   int  lane_queue [LANES][$];
   int  record_queue [$];
   int  presented [LANES];
-  bit  phase_enabled [4];
+  bit  phase_enabled [8];
   int  hits_enqueued = 0;
   int  hits_finished = 0;
 
@@ -153,14 +157,21 @@ package dms_tb_pkg;
     check(record_total > first, $sformatf("%s holds no record", path));
   endtask
 
-  task automatic load_hits(input string hits_path, input string expect_path, input int phase);
+  // A hit with a line in old_path may also return that result, computed from memory as it was before
+  // a rewrite that raced with the hit.
+  task automatic load_hits(input string hits_path, input string expect_path, input int phase,
+                           input string old_path = "");
     int first;
     foreach (hit_lines[i]) begin
       hit_lines[i] = '1;
       expect_lines[i] = '1;
+      old_lines[i] = '1;
     end
     $readmemh(hits_path, hit_lines);
     $readmemh(expect_path, expect_lines);
+    if (old_path != "") begin
+      $readmemh(old_path, old_lines);
+    end
     first = hit_total;
     for (int line = 0; line < MAX_HITS && hit_lines[line][55:48] != 8'hff; line++) begin
       int hit;
@@ -171,6 +182,9 @@ package dms_tb_pkg;
       hit_lane[hit] = lane;
       hit_word[hit] = hit_lines[line][47:0];
       hit_expect[hit] = expect_lines[line][215:0];
+      hit_old[hit] = old_lines[line][215:0];
+      hit_has_old[hit] = old_path != "";
+      hit_got_old[hit] = 0;
       hit_phase[hit] = phase;
       hit_blocks[hit] = -1;
       hit_state[hit] = HIT_IDLE;
@@ -180,6 +194,10 @@ package dms_tb_pkg;
       check(expect_lines[line][223:216] == hit_lines[line][55:48] &&
             expect_lines[line][208:180] == ray_of_hit(hit_word[hit]),
             $sformatf("%s line %0d does not match %s", expect_path, line, hits_path));
+      if (hit_has_old[hit]) begin
+        check(old_lines[line][223:216] == hit_lines[line][55:48] && old_lines[line][208:180] == ray_of_hit(hit_word[hit]),
+              $sformatf("%s line %0d does not match %s", old_path, line, hits_path));
+      end
       check(hit_record[hit] >= 0, $sformatf("%s line %0d names slot %0d of lane %0d, which has no record",
                                             hits_path, line, slot_of_hit(hit_word[hit]), lane));
     end

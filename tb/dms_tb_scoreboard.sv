@@ -16,6 +16,7 @@ module dms_tb_scoreboard
 
   // settings, written by the test
   int ready_percent = 100;
+  logic [3:0] held_low = '0;
 
   logic [3:0]   held;
   logic [863:0] held_data;
@@ -59,7 +60,9 @@ module dms_tb_scoreboard
     hit = flight[flight_key(lane, ray)];
     flight.delete(flight_key(lane, ray));
     checks++;
-    if (result != hit_expect[hit]) begin
+    if (hit_has_old[hit] && result != hit_expect[hit] && result == hit_old[hit]) begin
+      hit_got_old[hit] = 1;
+    end else if (result != hit_expect[hit]) begin
       error($sformatf("lane %0d ray %h (hit %h, case line %0d) mismatch\n  expected %h %s\n  got      %h %s",
                       lane, ray, hit_word[hit], hit, hit_expect[hit], result_text(hit_expect[hit]),
                       result, result_text(result)));
@@ -72,7 +75,7 @@ module dms_tb_scoreboard
 
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      res_ready[lane] <= ($urandom_range(99) < ready_percent);
+      res_ready[lane] <= ($urandom_range(99) < ready_percent) && !held_low[lane];
     end
 
     if (armed) begin

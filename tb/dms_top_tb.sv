@@ -256,6 +256,41 @@ module dms_top_tb;
     end
   end
 
+  // Fills of one tile on one lane, counted by the first burst of each fill. An empty address takes the
+  // next burst of the lane.
+  int watch_lane = -1;
+  logic [39:0] watch_address = '1;
+  int watch_fills = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && axi_arvalid && axi_arready && int'(axi_arid) == watch_lane) begin
+      if (watch_address == '1) begin
+        watch_address = axi_araddr;
+      end
+      watch_fills += (axi_araddr == watch_address) ? 1 : 0;
+    end
+  end
+
+  task automatic watch_tile(input int lane);
+    watch_lane = lane;
+    watch_address = '1;
+    watch_fills = 0;
+  endtask
+
+  // new hits taken while the lane has a fill outstanding, and cycles without a hit offered
+  bit interleaving = 0;
+  int taken_during_fill [LANES] = '{0, 0, 0, 0};
+  int gap_cycles [LANES] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (interleaving) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        taken_during_fill[lane] += (hit_valid[lane] && hit_ready[lane] && u_memory.outstanding(lane) > 0) ? 1 : 0;
+        gap_cycles[lane] += (!hit_valid[lane] && lane_queue[lane].size() > 0) ? 1 : 0;
+      end
+    end
+  end
+
   // offered load during the workload window
   bit measuring = 0;
   int refused_cycles [LANES] = '{0, 0, 0, 0};
@@ -504,7 +539,10 @@ module dms_top_tb;
   endtask
 
   task automatic run_thrash();
-    open_case("thrash", 0, 0);
+    int fills_before [LANES];
+    int results_before [LANES];
+    open_case("thrash", 1, 0);
+    max_cycles = 120000;
     u_memory.latency_min = 20;
     u_memory.latency_max = 60;
     u_memory.sticky = 1;
@@ -519,6 +557,39 @@ module dms_top_tb;
     end_checks();
     check_hit_counters();
     check(u_memory.held_beats > 0, "thrash: axi_rready never held back an R beat");
+
+    // Short fills and gaps in the hit stream on 20 and 28 tiles, so that slots are evicted while
+    // replays are between the front end and the tags.
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 8;
+    u_memory.sticky = 0;
+    u_memory.stall_period = 0;
+    u_hits.gap_percent = 30;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fills_before[lane] = u_memory.beats_requested[lane] / 16;
+      results_before[lane] = lane_results[lane];
+    end
+    interleaving = 1;
+    phase_enabled[2] = 1;
+    enqueue_hits(2, MAX_HITS);
+    wait_traffic();
+    interleaving = 0;
+    end_checks();
+    check_hit_counters();
+    for (int lane = 0; lane < 2; lane++) begin
+      int fills;
+      int results;
+      fills = u_memory.beats_requested[lane] / 16 - fills_before[lane];
+      results = lane_results[lane] - results_before[lane];
+      $display("thrash: lane %0d, %0d hits with short fills, %0d fills, %0d new hits taken during a fill, %0d gap cycles",
+               lane, results, fills, taken_during_fill[lane], gap_cycles[lane]);
+      check(fills >= results / 20, $sformatf("thrash: lane %0d needed only %0d fills for %0d hits", lane, fills, results));
+      check(taken_during_fill[lane] >= results / 4,
+            $sformatf("thrash: lane %0d took only %0d new hits during a fill", lane, taken_during_fill[lane]));
+      check(gap_cycles[lane] > 0, $sformatf("thrash: lane %0d hit stream had no gap", lane));
+    end
+    check(lane_results[0] - results_before[0] + lane_results[1] - results_before[1] >= 3000,
+          "thrash: fewer than 3000 hits with short fills");
   endtask
 
   task automatic run_edges();
@@ -604,6 +675,13 @@ module dms_top_tb;
     longint started;
     logic [31:0] status;
     open_case("invalidate", 1, 0);
+    load_records("tests/cases/invalidate/tri3.hex", 3);
+    for (int phase = 3; phase <= 7; phase++) begin
+      string old_name;
+      old_name = (phase == 4 || phase == 6) ? $sformatf("tests/cases/invalidate/expect%0d_old.hex", phase) : "";
+      load_hits($sformatf("tests/cases/invalidate/hits%0d.hex", phase),
+                $sformatf("tests/cases/invalidate/expect%0d.hex", phase), phase, old_name);
+    end
     u_memory.latency_min = 40;
     u_memory.latency_max = 60;
     power_on(20, 10);
@@ -664,6 +742,160 @@ module dms_top_tb;
     enqueue_hits(2, MAX_HITS);
     while (accepted_in_phase(2) < phase_size(2) / 2 && !traffic_done()) @(posedge clk);
     invalidate_and_wait(polls, seen_busy);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+    replay_across_invalidate();
+    invalidate_during_fill();
+  endtask
+
+  function automatic int first_hit(input int phase);
+    for (int hit = 0; hit < hit_total; hit++) begin
+      if (hit_phase[hit] == phase) begin
+        return hit;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_busy_low();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(STATUS_ADDRESS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    check(!status[0], "INVALIDATE_BUSY stays high after 200 STATUS reads");
+  endtask
+
+  // Lane 0 holds tile A's replay while res_ready is low and every result entry is taken by hits on W.
+  // A's fill lands, memory and cache are invalidated, and the replay must then fetch A a second time.
+  task automatic replay_across_invalidate();
+    logic [31:0] configuration;
+    logic [31:0] status;
+    int hit_a;
+    int accepted;
+    int quiet;
+    int in_flight;
+    int beats_before;
+    longint started;
+    longint last_taken;
+    longint first_beat;
+    register_read(CONFIG_ADDRESS, configuration);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 40;
+    load_records_first(3);
+    phase_enabled[3] = 1;
+    enqueue_hits(3, MAX_HITS);
+    wait_traffic();
+
+    // A, then hits on W until the lane stops taking them. A's fill is slow, so that every result
+    // entry is taken before A's replay could be dispatched.
+    u_scoreboard.held_low = 4'b0001;
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 200;
+    wait_cycles(4);
+    watch_tile(0);
+    hit_a = first_hit(4);
+    phase_enabled[4] = 1;
+    enqueue_hits(4, MAX_HITS);
+    accepted = lane_accepted[0];
+    beats_before = fill_beats[0];
+    quiet = 0;
+    started = cycle;
+    last_taken = cycle;
+    first_beat = 0;
+    while (cycle - started < 4000) begin
+      @(posedge clk);
+      if (lane_accepted[0] != accepted) begin
+        last_taken = cycle;
+      end
+      if (first_beat == 0 && fill_beats[0] != beats_before) begin
+        first_beat = cycle;
+      end
+      quiet = (lane_accepted[0] == accepted) ? quiet + 1 : 0;
+      accepted = lane_accepted[0];
+      if (quiet >= 100 && watch_fills == 1 && u_memory.outstanding(0) == 0) begin
+        break;
+      end
+    end
+    in_flight = 0;
+    foreach (flight[key]) begin
+      in_flight += (key[30:29] == 2'd0) ? 1 : 0;
+    end
+    $display("invalidate: lane 0 holds %0d hits with res_ready low, %0d fill of tile A before the invalidate",
+             in_flight, watch_fills);
+    $display("invalidate: lane 0 took its last hit at cycle %0d, the first beat of A's fill returned at cycle %0d",
+             last_taken, first_beat);
+    check(hit_state[hit_a] == HIT_IN_FLIGHT, "invalidate: the hit on tile A was not taken before res_ready rose");
+    check(first_beat > last_taken, "invalidate: lane 0 still took hits when the fill of tile A returned");
+    check(watch_fills == 1 && u_memory.outstanding(0) == 0, "invalidate: the fill of tile A did not land");
+    check(in_flight >= int'(configuration[3:0]) * int'(configuration[23:16]) + 1,
+          $sformatf("invalidate: lane 0 stopped at %0d hits, before every result entry was taken", in_flight));
+
+    // rewrite A, invalidate, then let results drain
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 40;
+    u_memory.load_image("tests/cases/invalidate/mem3.hex");
+    register_write(CTRL_ADDRESS, 32'h1);
+    register_read(STATUS_ADDRESS, status);
+    u_scoreboard.held_low = 4'b0000;
+    while (hit_state[hit_a] != HIT_DONE && cycle - started < 20000) @(posedge clk);
+    $display("invalidate: the hit on tile A completed after %0d fills of A, with %s data", watch_fills,
+             hit_got_old[hit_a] ? "old" : "new");
+    check(hit_state[hit_a] == HIT_DONE && watch_fills == 2,
+          $sformatf("invalidate: lane 0 ray %h on tile A completed after %0d fills of A, 2 expected",
+                    ray_of_hit(hit_word[hit_a]), watch_fills));
+    wait_busy_low();
+    wait_traffic();
+
+    // a new hit on A reads the new data only
+    phase_enabled[5] = 1;
+    enqueue_hits(5, MAX_HITS);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
+  endtask
+
+  // An invalidate that lands after the fourth beat of tile B's fill on lane 1. The fill is held back
+  // until the invalidate has been written, so it lands stale and the waiting hits fetch B again.
+  task automatic invalidate_during_fill();
+    logic [31:0] status;
+    int first_beat;
+    longint started;
+    u_memory.latency_min = 60;
+    u_memory.latency_max = 80;
+    watch_tile(1);
+    first_beat = fill_beats[1];
+    phase_enabled[6] = 1;
+    enqueue_hits(6, MAX_HITS);
+    started = cycle;
+    while (fill_beats[1] - first_beat < 4 && cycle - started < 2000) @(posedge clk);
+    u_memory.gap_percent = 100;
+    check(fill_beats[1] - first_beat >= 4 && fill_beats[1] - first_beat < 16,
+          $sformatf("invalidate: %0d beats of tile B's fill had returned when the invalidate was due",
+                    fill_beats[1] - first_beat));
+    u_memory.load_image("tests/cases/invalidate/mem4.hex");
+    register_write(CTRL_ADDRESS, 32'h1);
+    register_read(STATUS_ADDRESS, status);
+    check(u_memory.outstanding(1) > 0, "invalidate: tile B's fill landed before the invalidate was written");
+    check(status[0], "invalidate: INVALIDATE_BUSY is low while tile B's stale fill is outstanding");
+    u_memory.gap_percent = 0;
+    wait_busy_low();
+    wait_traffic();
+    $display("invalidate: tile B fetched %0d times", watch_fills);
+    check(watch_fills == 2, $sformatf("invalidate: lane 1 fetched tile B %0d times, 2 expected", watch_fills));
+    for (int hit = 0; hit < hit_total; hit++) begin
+      if (hit_phase[hit] == 6) begin
+        check(!hit_got_old[hit], $sformatf("invalidate: lane 1 ray %h returned tile B's data from before the rewrite",
+                                           ray_of_hit(hit_word[hit])));
+      end
+    end
+
+    // hits after INVALIDATE_BUSY fell read the new data only
+    phase_enabled[7] = 1;
+    enqueue_hits(7, MAX_HITS);
     wait_traffic();
     end_checks();
     check_hit_counters();
