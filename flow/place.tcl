@@ -41,14 +41,89 @@ buffer_ports -inputs -outputs
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -max_passes 4 -skip_last_gasp
 
-# Legalization. Repair buffers can land over a tile, up to half its height
-# from a row, so the displacement limit is wider than the default.
+# Cells over the tiles and SRAMs. Repair puts buffers on a net's straight
+# line, and across the tile stack the nearest free row is a channel up to
+# 60 um off that line, so timing repair must see them after legalization.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+proc cells_over_macros {boxes} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+set boxes [macro_boxes]
+
+# first legalization, ahead of timing repair
+puts "cells over macros after electrical repair: [cells_over_macros $boxes]"
 detailed_placement -max_displacement {150 80}
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Timing repair in two rounds, each followed by a legalization of only the
+# new and resized cells. The rest are locked meanwhile, so that legal cells
+# on paths already repaired stay where repair timed them.
+proc placed_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+proc legalize_changes {before boxes} {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "legalizing changed cells: [llength $locked] locked, [cells_over_macros $boxes] over macros"
+  detailed_placement -max_displacement {150 80}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+}
+
+detailed_placement -max_displacement {150 80}
+estimate_parasitics -placement
+set before [placed_masters]
+repair_timing -setup -setup_margin 0 -max_passes 4 -skip_last_gasp
+legalize_changes $before $boxes
+
+set before [placed_masters]
+repair_timing -setup -setup_margin 0 -max_passes 4 -skip_last_gasp
+legalize_changes $before $boxes
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
 
 # SLVT share. Where repair leaves more SLVT cells than the cap, those with the
 # most setup slack go back to LVT, which has the same footprint.

@@ -57,3 +57,30 @@ has reached yet. Each run that decided something has a record in this folder.
      - not routed
      - not routed
      - 17,594 (23.2%)
+   * - top placement 2 (top_place_2)
+     - dms_top
+     - global and detailed placement
+     - -190.5
+     - -7,626
+     - -14.8
+     - not routed
+     - not routed
+     - 19,137 (25.2%)
+   * - top placement 3 (top_place_3)
+     - dms_top
+     - global and detailed placement
+     - -34.0
+     - -132
+     - -14.8
+     - not routed
+     - not routed
+     - 19,187 (25.3%)
+   * - top placement 4 (top_place_3)
+     - dms_top
+     - global and detailed placement
+     - -128.3
+     - -18,051
+     - -14.8
+     - not routed
+     - not routed
+     - 19,364 (25.5%)
