@@ -6,7 +6,7 @@ bilinearly filtered height texture, and returns the displaced positions to the i
 is one ASAP7 hard macro at 1.0 GHz: a control top (`dms_top`) with four lanes, 24 SRAMs and one AXI4
 read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 
-![dms_top after placement](runs/dms_top_place.png)
+![dms_top after placement run 2: tiles in lane groups, SRAM columns, the north-east keep-out](runs/dms_top_place_2.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on their designed
 floorplans; scan stitching, clock trees, routing and GDS come next.
@@ -19,11 +19,11 @@ typical-only view, so they are estimates. Each figure names the run in `runs/` t
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, WNS no worse than -50 ps at placement | WNS 0.0 ps (worst path +9.0 ps), ideal clocks | tile_place_1 | 75370c9 |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | WNS -190.5 ps, TNS -7,626 ps (open) | top_place_2 | 4ad31bd |
-| hold at FF | 8 ps uncertainty, no violation | tile -0.4 ps, top -14.8 ps before hold repair (open) | tile_place_1, top_place_2 | 75370c9, 4ad31bd |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | WNS -128.3 ps, TNS -18,051 ps on the current RTL (open); -34.0 ps on the RTL of 4ad31bd with the current flow | top_place_3 (runs 4 and 3) | 9cf4f0e and 4ad31bd, flow e829a18 |
+| hold at FF | 8 ps uncertainty, no violation | tile -0.4 ps, top -14.8 ps before hold repair (open) | tile_place_1, top_place_3 | 75370c9, 9cf4f0e |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 665008f |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 665008f |
-| SLVT share | at most 25% of cells | tile 7.5%, top 9.5% (placed) | tile_place_1, top_place_2 | 75370c9, 4ad31bd |
+| SLVT share | at most 25% of cells | tile 7.5%, top 8.4% (placed) | tile_place_1, top_place_3 (run 4) | 75370c9, 9cf4f0e |
 | tile utilization | 58% | 58.0% of the core by synthesized area; 65.7% after taps, scan swap and repair | tile_place_1 | 75370c9 |
 | tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
 | top cells | planned 38,000 (estimate 19,000) | 113,376 at synthesis (open) | top_place_2 | 4ad31bd |
@@ -85,8 +85,9 @@ Every check that a whole `signoff run` would still fail is listed, with its reas
 
 - No level has a clock tree, routing or GDS yet, so timing, layout, deck, power and IR checks have
   not run. Scan chains are planned and the flops swapped to scan flops, but not stitched.
-- The top misses setup at placement (-190.5 ps at SS in top_place_2), mostly from logic that
-  legalization moved away from its lane; the flow and RTL changes that follow are in the record.
+- The top misses setup at placement: -128.3 ps at SS on the current RTL (top_place_3, run 4),
+  because lane 0's cache logic is split across its tile stack. The same flow gave -34.0 ps on the
+  previous netlist (run 3). A placement region per lane is the next step.
 - The top's own logic is 113,376 cells against the specification's planned 38,000, so its size
   check fails. The tile is 39,608 cells against the 26,000 estimate. The sizes in the specification
   were derived again from this count, and `TILES_PER_LANE` stays 3 (580,057 cells in all at first
