@@ -33,7 +33,7 @@ typical-only view, so they are estimates. Each figure names the run in `runs/` t
 | layers | tile M1-M5, top M1-M7, supply M8-M9 | set in the flow and held by the floorplan check; not routed yet | tile_place_1, top_place_2 | 75370c9, 4ad31bd |
 | port budgets, constraints | the specification's limits | `signoff --early` passes on the placed tile and the synthesized top | CI check | b7e7d38 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | CI check | b7e7d38 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught (100%, no survivor) | CI check | b7e7d38 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 caught; one survivor in the victim choice of lane 3's cache still needs a test (open) | CI check | e829a18 |
 | static IR drop | 1% tile, 2% top | not run yet | | |
 
 ## Documents
@@ -93,5 +93,8 @@ Every check that a whole `signoff run` would still fail is listed, with its reas
   were derived again from this count, and `TILES_PER_LANE` stays 3 (580,057 cells in all at first
   synthesis, against 331,000 in the requirements).
 - Hold has not been repaired at either level.
+- One mutant survives in the bench: bit 1 of the slot constant in `dms_lane_cache_victim`'s
+  round-robin search, in lane 3, inverted. The bench has no run yet that tells apart which valid
+  slot is evicted there; it needs one.
 - The tile's RTL assertions can fire from a random start state before its reset register has acted,
   which the gate-level simulation check will meet.
