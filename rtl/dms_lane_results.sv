@@ -58,9 +58,18 @@ module dms_lane_results #(
   logic [215:0] stage_data_q;
   logic         stage_clk;
 
+  // The stage's gate opens on the registered grant alone, not on the tiles'
+  // valid outputs: those come late from the tiles' clock insertion and their
+  // output paths, and the gate is clocked ahead of the stage it feeds. A grant
+  // whose tile shows no valid beat loads data that nothing reads, since
+  // stage_valid_q stays low and the queue and pins take the stage only when
+  // it is set.
+  logic stage_load;
+  assign stage_load = |grant_seen_q;
+
   dms_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (stage_load),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
