@@ -7,9 +7,11 @@
 # against the gated registers that write it. For each gate, the mean arrival
 # at SS of the registers it clocks is compared with the mean of the ungated
 # registers, and buffers of $gate_delay_cell are put in front of the gate's
-# clock pin, each reckoned at $gate_delay_step ps, to make up the difference.
-# A second round corrects what the first reckoned wrongly. Gates whose
-# registers are within $gate_delay_step of the mean are left as they are.
+# clock pin to make up the difference. The first round reckons a buffer at
+# $gate_delay_step ps; two more correct it from each gate's measured delay
+# per buffer, adding or taking out buffers (try D of that record overshot by
+# a buffer on 263 gates at a fixed 18 ps). Gates within half a buffer of the
+# mean are left as they are.
 #
 # Sourced by cts.tcl once the constraints are read with the tree built.
 
@@ -76,41 +78,103 @@ set reference [mean_arrival $ungated_pins]
 puts [format "gated registers: %d under %d gates; ungated: %d, mean arrival %.1f ps at SS" \
   [dict size $gated] [llength $gates] [llength $ungated_pins] $reference]
 
-for {set round 1} {$round <= 2} {incr round} {
+# the buffers in front of a gate, nearest the gate first
+proc gate_buffers {inst} {
+  set buffers {}
+  set pin [$inst findITerm CLK]
+  while {1} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match gate_delay_net_* [$net getName]]} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend buffers $driver
+    set pin [$driver findITerm A]
+  }
+  return $buffers
+}
+# a buffer between the gate's clock pin and the net that fed it
+proc add_gate_buffer {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set clock_pin [$inst findITerm CLK]
+  incr ::gate_delay_serial
+  set buffer [odb::dbInst_create $block $::gate_delay_master "gate_delay_$::gate_delay_serial"]
+  set net [odb::dbNet_create $block "gate_delay_net_$::gate_delay_serial"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+# the buffer nearest the gate taken out again
+proc remove_gate_buffer {inst} {
+  set buffer [lindex [gate_buffers $inst] 0]
+  if {$buffer eq ""} {
+    return 0
+  }
+  set clock_pin [$inst findITerm CLK]
+  set inner [$clock_pin getNet]
+  set outer [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inner
+  $clock_pin connect $outer
+  return 1
+}
+
+# The first round reckons each buffer at $gate_delay_step ps. Later rounds
+# reckon a gate's buffers at what they were measured to add to its registers'
+# mean (a buffer near the end of a long wire adds more than its own delay),
+# and take buffers out where the gate came out late; a gate keeps the delay
+# measured for its buffers once they are all taken out.
+set gate_state {}
+foreach gate $gates {
+  lassign $gate inst pins
+  dict set gate_state [$inst getName] [list [mean_arrival $pins] $gate_delay_step]
+}
+for {set round 1} {$round <= 3} {incr round} {
   set inserted 0
+  set removed 0
   set early 0
   set late 0
   foreach gate $gates {
     lassign $gate inst pins
     set mean [mean_arrival $pins]
     if {$mean eq ""} continue
-    set deficit [expr {$reference - $mean}]
-    if {$deficit < -$gate_delay_step} {
-      incr late
+    lassign [dict get $gate_state [$inst getName]] first_mean step
+    set count [llength [gate_buffers $inst]]
+    if {$count > 0 && $mean > $first_mean} {
+      set step [expr {max(5.0, ($mean - $first_mean) / $count)}]
+      dict set gate_state [$inst getName] [list $first_mean $step]
     }
-    set count [expr {min($gate_delay_max, int(floor($deficit / $gate_delay_step + 0.5)))}]
-    if {$count < 1} continue
-    incr early
-    lassign [$inst getLocation] x y
-    set clock_pin [$inst findITerm CLK]
-    for {set k 0} {$k < $count} {incr k} {
-      # a buffer between the gate's clock pin and the net that fed it
-      incr ::gate_delay_serial
-      set buffer [odb::dbInst_create $block $gate_delay_master "gate_delay_$::gate_delay_serial"]
-      set net [odb::dbNet_create $block "gate_delay_net_$::gate_delay_serial"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $net
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr inserted
+    set deficit [expr {$reference - $mean}]
+    set change [expr {int(floor($deficit / $step + 0.5))}]
+    set change [expr {min($change, $gate_delay_max - $count)}]
+    set change [expr {max($change, -$count)}]
+    if {$change > 0} {
+      incr early
+      for {set k 0} {$k < $change} {incr k} {
+        add_gate_buffer $inst
+        incr inserted
+      }
+    } elseif {$change < 0} {
+      incr late
+      for {set k 0} {$k < -$change} {incr k} {
+        incr removed [remove_gate_buffer $inst]
+      }
     }
   }
   global_connect
   estimate_parasitics -placement
-  puts "clock gate balance, round $round: $inserted buffers before $early gates; $late gates later than the mean"
+  puts "clock gate balance, round $round: $inserted buffers added before $early gates, $removed taken out before $late gates"
+  if {!$inserted && !$removed} break
 }
 set spread {}
 foreach gate $gates {

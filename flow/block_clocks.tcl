@@ -7,7 +7,9 @@
 # and the register tree took 13 delay buffers in a row to match, for a mean
 # register arrival of 1,069 ps. So cts.tcl disconnects the blocks' clock pins
 # before the tree, as it does the SRAMs', and this script joins each to the
-# ungated tree net, within $block_clock_reach um of the pin, whose driver's
+# ungated tree net, within $block_clock_reach um of the pin (150 um left
+# lane 0's first two tiles 120 to 210 ps late in try D of the top's second
+# clock tree), whose driver's
 # arrival at SS plus the wire to the pin comes nearest the target: the
 # registers' mean arrival less the block's mean insertion from its slow view.
 # The wire is first reckoned at $block_clock_wire ps/um; then each pin's
@@ -18,7 +20,7 @@
 # Sourced by cts.tcl once the constraints are read with the tree built, with
 # block_clock_pins (iterms) and the procedure ungated defined.
 
-set block_clock_reach 150
+set block_clock_reach 300
 set block_clock_wire 0.7
 set block_clock_tolerance 20
 
