@@ -124,3 +124,9 @@ foreach iterm $block_clock_pins {
   puts [format "%s/clk on %s arrives at %.1f ps at SS for a target of %.1f ps (register mean %.1f ps)" \
     [[$iterm getInst] getName] [[$iterm getNet] getName] [pin_arrival $iterm] [dict get $targets $iterm] $register_mean]
 }
+
+# Registers on port paths are then brought to the clock's mean arrival where
+# the stage is asked to (FLOW_PORT_CLOCKS), see flow/port_clocks.tcl.
+if {[info exists ::env(FLOW_PORT_CLOCKS)] && $::env(FLOW_PORT_CLOCKS)} {
+  source flow/port_clocks.tcl
+}

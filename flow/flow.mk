@@ -100,10 +100,12 @@ top_place_hash := $(call hash,$(top_pdn_hash),$(common_tcl) flow/place.tcl flow/
 # TOP_GATE_SPLIT_SPAN um (width plus height), down to groups of
 # TOP_GATE_SPLIT_GROUP registers (flow/split_clock_gates.tcl), and after the
 # tree the registers behind them are brought to the ungated registers'
-# arrival (flow/balance_clock_gates.tcl).
+# arrival (flow/balance_clock_gates.tcl); the tiles' clock pins join the
+# tree (flow/block_clocks.tcl), and the registers on port paths are brought
+# to the clock's mean (flow/port_clocks.tcl).
 TOP_GATE_SPLIT_SPAN ?= 60
 TOP_GATE_SPLIT_GROUP ?= 16
-top_cts_hash := $(call hash,$(top_place_hash) $(tile_views_early_hash) $(TOP_GATE_SPLIT_SPAN) $(TOP_GATE_SPLIT_GROUP),$(common_tcl) flow/cts.tcl flow/split_clock_gates.tcl flow/balance_clock_gates.tcl flow/block_clocks.tcl constraints/dms_top.func.sdc)
+top_cts_hash := $(call hash,$(top_place_hash) $(tile_views_early_hash) $(TOP_GATE_SPLIT_SPAN) $(TOP_GATE_SPLIT_GROUP),$(common_tcl) flow/cts.tcl flow/split_clock_gates.tcl flow/balance_clock_gates.tcl flow/block_clocks.tcl flow/port_clocks.tcl constraints/dms_top.func.sdc)
 top_route_hash := $(call hash,$(top_cts_hash),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl)
 top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash),$(common_tcl) flow/eco.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl constraints/dms_top.func.sdc)
 top_final_hash := $(call hash,$(top_eco_hash) $(tile_final_hash),$(common_tcl) flow/final.tcl flow/settings/dms_top.route.tcl scripts/write_gds.py)
@@ -127,7 +129,7 @@ $(call stamp,dms_top,pdn,$(top_pdn_hash)): $(call stamp,dms_top,floorplan,$(top_
 $(call stamp,dms_top,place,$(top_place_hash)): $(call stamp,dms_top,pdn,$(top_pdn_hash))
 	$(call run_stage,dms_top,place,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/place.tcl)
 $(call stamp,dms_top,cts,$(top_cts_hash)): $(call stamp,dms_top,place,$(top_place_hash))
-	$(call run_stage,dms_top,cts,FLOW_BLOCK_VIEWS=views_early FLOW_GATE_SPLIT_SPAN=$(TOP_GATE_SPLIT_SPAN) FLOW_GATE_SPLIT_GROUP=$(TOP_GATE_SPLIT_GROUP) FLOW_GATE_BALANCE=1 $(OPENROAD) flow/cts.tcl)
+	$(call run_stage,dms_top,cts,FLOW_BLOCK_VIEWS=views_early FLOW_GATE_SPLIT_SPAN=$(TOP_GATE_SPLIT_SPAN) FLOW_GATE_SPLIT_GROUP=$(TOP_GATE_SPLIT_GROUP) FLOW_GATE_BALANCE=1 FLOW_PORT_CLOCKS=1 $(OPENROAD) flow/cts.tcl)
 $(call stamp,dms_top,route,$(top_route_hash)): $(call stamp,dms_top,cts,$(top_cts_hash))
 	$(call run_stage,dms_top,route,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/route.tcl)
 # The ECO is the first stage of the top on the tile's final views: it mends

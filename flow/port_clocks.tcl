@@ -1,0 +1,278 @@
+# Registers on port paths, brought to their clock's mean arrival.
+#
+# A port's budget counts from the register nearest the clock's mean arrival
+# (at_mean_arrival in the constraints), so a register on a port path that is
+# clocked far from that mean gains or loses the difference against the
+# budget, and sign-off's clocks check wants each within 5% of the period or
+# 30 ps of the mean on this kit. On the top of try D of the top's second clock
+# tree, hit_pin_data_q_reg[1] of lane 1 was clocked 157 ps after the mean at
+# FF, behind a wire buffer that the tree's own net repair put in, and its
+# input missed hold by 147 ps.
+#
+# For each clock, each register whose data comes from an input port or goes
+# to an output port is compared with the mean at every corner of the session.
+# One clocked early by more than $port_clock_tolerance ps gets delay buffers
+# in front of its clock pin, the first reckoned at $port_clock_step ps each,
+# later ones at their measured delay. One clocked late moves to the leaf net,
+# under the same clock gate or none, whose driver's arrival plus the wire to
+# the register ($port_clock_wire ps/um, within $port_clock_reach um) comes
+# nearest the mean. Up to four rounds, each measured again.
+#
+# Sourced at the end of flow/block_clocks.tcl where the stage is asked to
+# (FLOW_PORT_CLOCKS), once the tiles' clock pins are joined.
+
+set port_clock_tolerance 20.0
+set port_clock_step 15.0
+set port_clock_max 8
+set port_clock_reach 60
+set port_clock_wire 0.7
+set port_clock_cell BUFx2_ASAP7_75t_L
+set port_clock_master [[ord::get_db] findMaster $port_clock_cell]
+set port_clock_serial 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# registers whose data comes from an input port or goes to an output port
+proc port_register_insts {} {
+  set cells {}
+  set inputs [all_inputs -no_clocks]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    dict set cells [get_full_name [$pin instance]] [$pin instance]
+  }
+  set insts {}
+  dict for {name cell} $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    dict set ::port_sta_names $inst $name
+    lappend insts $inst
+  }
+  return $insts
+}
+
+# The gate a clock net hangs from through buffers (its instance name), the
+# clock port's name for a net that hangs from the port, or "" for neither.
+proc clock_domain {net} {
+  set seen 0
+  while {[llength [$net getBTerms]] == 0} {
+    if {[incr seen] > 64} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net $input
+  }
+  return "port:[[lindex [$net getBTerms] 0] getName]"
+}
+
+# each register clock pin's latency of the clock at every corner, by name
+proc latency_by_name {pins} {
+  set found {}
+  dict for {pin corners} $pins {
+    dict set found [get_full_name $pin] $corners
+  }
+  return $found
+}
+
+# the register's arrival less the mean at each corner of the session, in ps
+proc register_offsets {inst latencies means} {
+  set name [dict get $::port_sta_names $inst]/CLK
+  if {![dict exists $latencies $name]} {
+    return ""
+  }
+  set offsets {}
+  dict for {corner mean} $means {
+    dict set offsets $corner [expr {([dict get $latencies $name $corner] - $mean) * 1e12}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {corner value} $offsets {
+    if {abs($value) > abs($worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# The leaf nets of each domain (nets that drive only registers, at most
+# $port_clock_leaf_sinks of them), with their drivers' latest arrival (SS)
+# and place. Only leaves are offered: a register moved onto a net higher in
+# the tree delays every register below it (seen on the tile's tree, where
+# such moves took 23 registers off the mean to 189 in three rounds).
+set port_clock_leaf_sinks 30
+proc clock_net_candidates {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set leaf 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      } else {
+        set leaf 0
+      }
+    }
+    if {$driver eq "" || !$leaf || $sinks == 0 || $sinks > $::port_clock_leaf_sinks} continue
+    if {[llength [$net getBTerms]]} continue
+    set domain [clock_domain $net]
+    if {$domain eq ""} continue
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] ok x y
+    dict lappend found $domain [list $net $arrival $x $y]
+  }
+  return $found
+}
+
+proc add_port_clock_buffer {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set clock_pin [$inst findITerm CLK]
+  incr ::port_clock_serial
+  set buffer [odb::dbInst_create $block $::port_clock_master "port_clock_delay_$::port_clock_serial"]
+  set net [odb::dbNet_create $block "port_clock_net_$::port_clock_serial"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc port_clock_buffers {inst} {
+  set count 0
+  set pin [$inst findITerm CLK]
+  while {[string match port_clock_net_* [[$pin getNet] getName]]} {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    incr count
+    set pin [$driver findITerm A]
+  }
+  return $count
+}
+
+set port_sta_names {}
+set port_insts [port_register_insts]
+set port_state {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  if {![dict size $means]} continue
+  set latencies [latency_by_name $pins]
+  set insts {}
+  foreach inst $port_insts {
+    if {[register_offsets $inst $latencies $means] ne ""} {
+      lappend insts $inst
+    }
+  }
+  puts [format "port clocks: %s, %d registers on port paths, mean %s ps" $clock_name [llength $insts] \
+    [join [lmap {c m} $means {format "%s %.1f" $c [expr {$m * 1e12}]}] ", "]]
+  set ss_mean [expr {[dict get $means ss] * 1e12}]
+  set spread [lsort -real [lmap inst $insts {worst_offset [register_offsets $inst $latencies $means]}]]
+  if {[llength $spread]} {
+    puts [format "port clocks, %s: before, registers on port paths %.1f to %.1f ps off the mean" \
+      $clock_name [lindex $spread 0] [lindex $spread end]]
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set candidates [clock_net_candidates]
+    set taken {}
+    set added 0
+    set moved 0
+    set off 0
+    foreach inst $insts {
+      set offsets [register_offsets $inst $latencies $means]
+      if {abs([worst_offset $offsets]) <= $port_clock_tolerance} continue
+      incr off
+      set ss_offset [dict get $offsets ss]
+      set key [$inst getName]
+      if {![dict exists $port_state $key]} {
+        dict set port_state $key [list $ss_offset $port_clock_step]
+      }
+      lassign [dict get $port_state $key] first step
+      set count [port_clock_buffers $inst]
+      if {$count > 0 && $ss_offset > $first} {
+        set step [expr {max(5.0, ($ss_offset - $first) / $count)}]
+        dict set port_state $key [list $first $step]
+      }
+      if {$ss_offset < 0} {
+        set change [expr {min($port_clock_max - $count, int(floor(-$ss_offset / $step + 0.5)))}]
+        for {set k 0} {$k < $change} {incr k} {
+          add_port_clock_buffer $inst
+          incr added
+        }
+      } elseif {$count == 0} {
+        # late: the net of the same domain that comes nearest the mean
+        set clock_pin [$inst findITerm CLK]
+        set domain [clock_domain [$clock_pin getNet]]
+        if {$domain eq "" || ![dict exists $candidates $domain]} continue
+        lassign [$clock_pin getAvgXY] ok px py
+        set best ""
+        set best_error [expr {abs($ss_offset)}]
+        foreach candidate [dict get $candidates $domain] {
+          lassign $candidate net arrival x y
+          set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+          if {$distance > $port_clock_reach} continue
+          set error [expr {abs($arrival + $port_clock_wire * $distance - $ss_mean)}]
+          if {$error < $best_error - 5.0} {
+            set best $net
+            set best_error $error
+          }
+        }
+        if {$best ne "" && $best ne [$clock_pin getNet]} {
+          # two moves onto a net a round at most, so that its load is measured
+          if {[dict exists $taken $best] && [dict get $taken $best] >= 2} continue
+          dict incr taken $best
+          $clock_pin disconnect
+          $clock_pin connect $best
+          incr moved
+        }
+      }
+    }
+    global_connect
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set latencies [latency_by_name $pins]
+    set ss_mean [expr {[dict get $means ss] * 1e12}]
+    puts "port clocks, $clock_name round $round: $off registers off the mean, $added buffers added, $moved moved"
+    if {!$added && !$moved} break
+  }
+  set spread [lsort -real [lmap inst $insts {worst_offset [register_offsets $inst $latencies $means]}]]
+  if {[llength $spread]} {
+    set beyond [llength [lmap v $spread {expr {abs($v) > $port_clock_tolerance ? 1 : [continue]}}]]
+    puts [format "port clocks, %s: registers on port paths %.1f to %.1f ps off the mean, %d beyond %.0f ps" \
+      $clock_name [lindex $spread 0] [lindex $spread end] $beyond $port_clock_tolerance]
+  }
+}
