@@ -6,16 +6,16 @@
 # clocked 838 to 1,032 ps at SS, 300 ps ahead of the registers they enable,
 # and the register tree took 13 delay buffers in a row to match, for a mean
 # register arrival of 1,069 ps. So cts.tcl disconnects the blocks' clock pins
-# before the tree, as it does the SRAMs', and this script joins each to the
-# ungated tree net, within $block_clock_reach um of the pin (150 um left
-# lane 0's first two tiles 120 to 210 ps late in try D of the top's second
-# clock tree), whose driver's
-# arrival at SS plus the wire to the pin comes nearest the target: the
-# registers' mean arrival less the block's mean insertion from its slow view.
-# The wire is first reckoned at $block_clock_wire ps/um; then each pin's
-# arrival is measured and a pin more than $block_clock_tolerance ps off its
-# target moves to the net that corrects it, for up to six rounds. Long
-# wires are then buffered by repair_clock_nets.
+# before the tree, as it does the SRAMs', and this script gives each pin a
+# driver of its own, fed from the ungated tree net, within $block_clock_reach
+# um of the pin, whose driver's arrival at SS plus the wire to the pin comes
+# nearest the target: the registers' mean arrival less the block's mean
+# insertion from its slow view. The wire is first reckoned at
+# $block_clock_wire ps/um. Long wires are buffered by repair_clock_nets; then
+# each pin's arrival is measured and a pin more than $block_clock_tolerance ps
+# off its target has its driver's input moved to the tree net that corrects
+# it, for up to six rounds. A reach of 150 um left lane 0's first two tiles
+# 120 to 210 ps late (try D of the top's second clock tree).
 #
 # Sourced by cts.tcl once the constraints are read with the tree built, with
 # block_clock_pins (iterms) and the procedure ungated defined.
@@ -67,36 +67,73 @@ proc pin_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin arrival_max_rise]
 }
-# the net for a pin whose wire should start at the given driver arrival
-proc block_clock_net {iterm aim} {
-  lassign [$iterm getAvgXY] found px py
+# Each block's clock pin gets a driver of its own, a $block_clock_cell at the
+# chosen tree net's driver, so that the tree net sees only that buffer's
+# input: joined straight to a tree net, a pin with a long wire slowed every
+# register under that net (try E of the top's clock tree: register mean from
+# 833.5 to 888.4 ps at SS). The buffer's long wire to the pin is then
+# buffered by repair_clock_nets, and later rounds move only the buffer's
+# input, to a tree net within $block_clock_retap um of it.
+set block_clock_cell BUFx12_ASAP7_75t_L
+set block_clock_retap 60
+set block_clock_master [[ord::get_db] findMaster $block_clock_cell]
+set block_clock_serial 0
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+proc block_clock_driver {iterm net} {
+  set block [ord::get_db_block]
+  incr ::block_clock_serial
+  set buffer [odb::dbInst_create $block $::block_clock_master "block_clock_buf_$::block_clock_serial"]
+  set own [odb::dbNet_create $block "block_clock_net_$::block_clock_serial"]
+  $own setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $own
+  $iterm connect $own
+  lassign [net_driver_location $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+# the tree net, within reach of the given point, for an arrival aimed at
+proc block_clock_tap {px py reach aim {wire 1}} {
   set best ""
   set best_error 1e18
   foreach candidate $::candidates {
     lassign $candidate net arrival x y
     set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]
-    if {$distance > $::block_clock_reach} continue
-    set error [expr {abs($arrival + $::block_clock_wire * $distance - $aim)}]
+    if {$distance > $reach} continue
+    set error [expr {abs($arrival + ($wire ? $::block_clock_wire * $distance : 0.0) - $aim)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
-  }
-  if {$best eq ""} {
-    error "block clocks: no ungated tree net within $::block_clock_reach um of [[$iterm getInst] getName]"
   }
   return $best
 }
 
 set targets {}
 set aims {}
+set buffers {}
 foreach iterm $block_clock_pins {
   set master [[[$iterm getInst] getMaster] getName]
   set target [expr {$register_mean - [block_insertion $master]}]
   dict set targets $iterm $target
   dict set aims $iterm $target
-  $iterm connect [block_clock_net $iterm $target]
+  lassign [$iterm getAvgXY] found px py
+  set net [block_clock_tap $px $py $block_clock_reach $target]
+  if {$net eq ""} {
+    error "block clocks: no ungated tree net within $block_clock_reach um of [[$iterm getInst] getName]"
+  }
+  dict set buffers $iterm [block_clock_driver $iterm $net]
 }
+estimate_parasitics -placement
+repair_clock_nets
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -104,26 +141,35 @@ for {set round 1} {$round <= 6} {incr round} {
     set target [dict get $targets $iterm]
     set error [expr {[pin_arrival $iterm] - $target}]
     if {abs($error) <= $block_clock_tolerance} continue
-    set aim [expr {[dict get $aims $iterm] - $error}]
-    dict set aims $iterm $aim
-    set net [block_clock_net $iterm $aim]
-    if {$net ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $net
+    # the buffer's input is moved to a tree net whose arrival makes up the error
+    set buffer [dict get $buffers $iterm]
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] bx by
+    set source_pin ""
+    foreach other [[$input getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set source_pin [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
+    if {$source_pin eq ""} continue
+    set aim [expr {[get_property $source_pin arrival_max_rise] - $error}]
+    set net [block_clock_tap $bx $by $block_clock_retap $aim 0]
+    if {$net ne "" && $net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
       incr moved
     }
   }
-  puts "block clocks, round $round: $moved pins moved"
+  puts "block clocks, round $round: $moved buffer inputs moved"
   if {!$moved} break
 }
-
-estimate_parasitics -placement
-repair_clock_nets
 estimate_parasitics -placement
 foreach iterm $block_clock_pins {
   puts [format "%s/clk on %s arrives at %.1f ps at SS for a target of %.1f ps (register mean %.1f ps)" \
     [[$iterm getInst] getName] [[$iterm getNet] getName] [pin_arrival $iterm] [dict get $targets $iterm] $register_mean]
 }
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+puts [format "register mean after the blocks' clock pins were joined: %.1f ps at SS" [expr {[dict get $clock_means ss] * 1e12}]]
 
 # Registers on port paths are then brought to the clock's mean arrival where
 # the stage is asked to (FLOW_PORT_CLOCKS), see flow/port_clocks.tcl.
