@@ -60,6 +60,38 @@ flat-timing: flat-spef
 	done; \
 	exit $$status
 
+# Flat timing must refuse the top when its clock runs twice as fast: the
+# placed netlists (ideal wires) under a copy of the functional constraints at
+# a 500 ps period.
+.PHONY: flat-timing-bad check-targets-bad
+flat-timing-bad: top-place tile-place
+	mkdir -p build/flat/bad
+	sed -e 's/-period 1000 /-period 500 /' constraints/dms_top.func.sdc > build/flat/bad/dms_top.func.sdc
+	grep -q -- '-period 500 ' build/flat/bad/dms_top.func.sdc
+	if FLAT_STAGE=place FLAT_NO_SPEF=1 FLAT_SDC=build/flat/bad/dms_top.func.sdc FLAT_OUT=build/flat/bad \
+	     sta -threads 2 -no_init -no_splash -exit scripts/flat_timing.tcl > build/flat/bad/flat.log 2>&1; then \
+	  tail -n 5 build/flat/bad/flat.log; echo "flat timing passed the top at 500 ps"; exit 1; \
+	else \
+	  grep "FLAT TIMING" build/flat/bad/flat.log; echo "flat timing refused the top at 500 ps, as it must"; \
+	fi
+
+# The target check must refuse a routed tile whose first slot register was
+# moved 5.4 um off its slot.
+check-targets-bad: tile-final
+	mkdir -p build/targets/bad
+	printf '%s\n' 'read_db build/dms_tile/final/dms_tile.odb' \
+	  'set inst [[ord::get_db_block] findInst [lindex [split [exec head -n 1 build/dms_tile/floorplan/slots.txt]] 0]]' \
+	  'lassign [$$inst getLocation] x y' \
+	  '$$inst setLocation [expr {$$x + 5400}] $$y' \
+	  'write_db build/targets/bad/dms_tile.odb' > build/targets/bad/make_bad.tcl
+	$(OPENROAD) build/targets/bad/make_bad.tcl > build/targets/bad/make_bad.log 2>&1
+	if DESIGN=dms_tile FLOW_OUT=build/dms_tile TARGETS_DB=build/targets/bad/dms_tile.odb TARGETS_OUT=build/targets/bad \
+	     $(OPENROAD) scripts/check_targets.tcl > build/targets/bad/check.log 2>&1; then \
+	  cat build/targets/bad/check.log; echo "target check passed a bad tile"; exit 1; \
+	else \
+	  grep FAIL build/targets/bad/check.log; echo "target check refused the bad tile, as it must"; \
+	fi
+
 # Feed points of the static drop analysis of both levels, written into
 # signoff/dms_top.power.toml and signoff/dms_tile.power.toml from the top's
 # power grid; the files are committed, and this target writes them again.

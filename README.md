@@ -96,13 +96,16 @@ yet been run to their end, since no stitched level has a final database.
 
 ## Own checks beside sign-off
 
-`signoff` judges the design. The project's own scripts cover only what it does not measure, and
-each has been seen to fail on a bad input: the scan shift simulation (`scripts/scan_shift_sim.py`),
-the four-state reset simulation (`scripts/xcheck.sh`), flat timing across the hierarchy with every
-tile copy (`scripts/flat_timing.tcl`, not yet run on routed databases), the targets that signoff
-does not measure (`scripts/check_targets.tcl`: SLVT share, tile utilization, tile channels,
-keep-out, register slots, signal layers) and the floorplan and scan check on placed databases
-(`scripts/check_floorplan.tcl`).
+`signoff` judges the design. The project's own scripts cover only what it does not measure:
+the scan shift simulation (`scripts/scan_shift_sim.py`; `make scan-sim-bad` breaks one link),
+the four-state reset simulation (`scripts/xcheck.sh`; `make xcheck-bad` runs it without
+resets), flat timing across the hierarchy with every tile copy (`scripts/flat_timing.tcl`;
+`make flat-timing-bad` runs it at a 500 ps period on the placed netlists, and it failed there
+at -360.7 ps; not yet run on routed databases), the targets that signoff does not measure
+(`scripts/check_targets.tcl`: SLVT share, tile utilization, tile channels, keep-out, register
+slots, signal layers; `make check-targets-bad` moves a slot register of the routed tile, and
+has not run yet, since the stitched tile has no final database) and the floorplan and scan
+check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-bad`).
 
 ## Open items
 
