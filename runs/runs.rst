@@ -203,3 +203,39 @@ record in this folder.
      - not routed
      - not routed
      - n/a
+   * - top placement 13 (top_cts_3)
+     - dms_top
+     - global and detailed placement (RTL of 935ad20, clean build directory)
+     - -60.4
+     - -332
+     - -28.5
+     - not routed
+     - not routed
+     - 19,620 (23.0%)
+   * - top clock tree 3, try E (top_cts_3)
+     - dms_top
+     - clock tree, gate balance, tiles, port registers, repair_design (stopped in setup repair)
+     - -163.7
+     - -165,707
+     - -344.8
+     - not routed
+     - not routed
+     - n/a
+   * - top clock tree 3, try F (top_cts_3)
+     - dms_top
+     - clock tree, gate balance, tiles, port registers, repair_design (stopped in setup repair)
+     - -181.9
+     - -163,012
+     - -237.9
+     - not routed
+     - not routed
+     - n/a
+   * - stitched tile 4 (tile_route_4)
+     - dms_tile
+     - global route and repair, detailed route to iteration 11 (stopped)
+     - 0.0
+     - 0
+     - +5.4
+     - 0
+     - 10 at iteration 11
+     - n/a

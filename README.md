@@ -22,23 +22,23 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile after global route and repair: 0.0 ps setup, +5.4 ps hold (detailed route not converged: one net next to two clock root nets); trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_3, tile_route_1 | a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement -25.0 ps, TNS -173.3 ps (met at placement); clock tree -226.0 ps after one round of setup repair, worst at a clock-gate enable fed by the tiles' result valid (open) | top_place_5 (run 12), top_cts_2 (try C) | c45f111, 19cb9ee |
-| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -206.3 ps before hold repair on try C of the clock tree (open) | tile_route_1, top_cts_2 | 76104de, 19cb9ee |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement on the RTL of 935ad20: -60.4 ps, TNS -331.5 ps (misses the -50 ps bound; worst from `res_ready[2]` through the result pin registers' hold multiplexers); on 6049238 it was -25.0 ps. Clock tree: setup repair started at -181.9 ps, 2,239 endpoints, and had not ended its first pass when stopped (open) | top_cts_3 (placement 13, try F), top_place_5 (run 12) | c860694, c45f111 |
+| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -237.9 ps after the clock tree's legalization, before hold repair (try F, open) | tile_route_1, top_cts_3 | 76104de, c860694 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
-| SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.0% placed | tile_route_2, top_place_5 | a1033fd, c45f111 |
+| SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.6% placed | tile_route_2, top_cts_3 (placement 13) | a1033fd, 935ad20 |
 | tile utilization | 58% | 58.0% of the core by synthesized area; 70.7% routed, with taps, scan, tree and hold buffers | tile_route_1 | 76104de |
 | tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
-| top cells | planned 38,000 (estimate 19,000) | 113,376 at synthesis (open) | top_place_2 | 4ad31bd |
+| top cells | planned 38,000 (estimate 19,000) | 113,439 at synthesis (open) | top_cts_3 (placement 13) | 935ad20 |
 | channels between tiles | at most 10 um | 9.99 um, floorplan check | top_place_2 | 4ad31bd |
 | north-east keep-out | 40 x 40 um free of cells and signal routing | free of cells (placement); routing not yet | top_place_4 | 76104de |
 | register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um (`scripts/check_targets.tcl`) | tile_route_1 (trial) | 76104de |
 | layers | tile M1-M5, top M1-M7, supply M8-M9 | tile routed on M1-M5 (target check and sign-off's routing check); top not routed | tile_route_1 | 76104de |
 | tile layout checks | sign-off's drc, lvs, grid, routing | pass on the trial tile (drc on 36 of 112 windows) | tile_route_1 | 76104de |
 | port budgets, constraints | the specification's limits | pass in the tile's whole run; the top's early run passes | tile_route_1, CI check | 76104de |
-| RTL coverage | 90% of lines and branches | 100% and 100%, no exclusions | function run | 6049238 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | function run | 6049238 |
-| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift; one broken link fails its chain alone | CI check | 6425372 |
+| RTL coverage | 90% of lines and branches | 100% and 100%, no exclusions | function run | 935ad20 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | function run | 935ad20 |
+| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift; one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
 | static IR drop | 1% tile, 2% top | tile passes sign-off's ir check (trial); top not run | tile_route_1 | 76104de |
 | tile power | | 13.5 mW (sign-off's power check, trial tile) | tile_route_1 | 76104de |
 
@@ -112,27 +112,25 @@ check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-
 Every check that a whole `signoff run` still fails is listed, with its reason, in `signoff/pending`.
 In short:
 
-- The stitched tile's detailed route leaves one net, `_07369_`, short to two clock root nets that
-  carry the tree's double-spacing rule (tile_route_3); the reroute rounds in `flow/route.tcl` missed
-  the clock nets (escaped names split as a Tcl list) and each round sweeps the whole die again. So
-  the stitched tile has no GDS or sign-off run. The trial tile's sign-off misses (10.0 ps setup,
-  1.1 ps hold) are what the ECO stage is for; on the trial database it closed setup in the flow's
-  own timing.
-- The top's clock tree (top_cts_2) now keeps the clock gates and the tiles off the tree builder's
-  macro tree (gates split by location, tiles joined to the register tree, gated registers brought
-  to the ungated ones' arrival), which took the register mean from 1,069 to about 826 ps at SS.
-  It still misses setup by about 230 ps at the gates of the lanes' result stages, whose enable
-  comes straight from the tiles' result valid, and lane 0's tiles 0 and 1 are clocked 120 to
-  210 ps late because no tree net early enough lies within 150 um. Its hold repair, routing, GDS
-  and sign-off have not run.
+- The stitched tile has no GDS or sign-off run yet. Its route ran again from a clean build
+  directory with the reroute rounds of 711741b (tile_route_4 in runs/runs.rst): detailed routing
+  had 10 violations at iteration 10 and was still iterating when the run was stopped. The trial tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what the ECO
+  stage is for; on the trial database it closed setup in the flow's own timing.
+- The top's clock tree (top_cts_3, try F) keeps the clock gates and the tiles off the tree
+  builder's macro tree and balances them: gated registers' means within -16.7 to +28.3 ps of the
+  ungated mean, the tiles 503.6 to 562.1 ps for a target of 532.2 ps, each on a driver of its own.
+  Still open: 149 registers on port paths 20 to 134.7 ps late against the mean (lane 0's hit pin
+  registers on a late branch; `flow/port_clocks.tcl` now moves such a leaf's driver to an earlier
+  net, read in a scratch session only), setup repair that starts at -181.9 ps and had not ended
+  its first pass after 70 minutes, hold repair, routing, GDS and sign-off. The placement itself
+  misses the -50 ps bound at -60.4 ps, on the result pin registers' hold multiplexers.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
   (`make power-sources`, signoff/*.power.toml); neither level's ir check has run on them.
 - The top's own logic is 113,300 cells against the specification's planned 38,000, so its size
   check fails. The tile is 39,558 cells against the 26,000 estimate. `TILES_PER_LANE` stays 3.
-- The top's scan chains are stitched in the flow (16 chains) but have not been shifted in a
-  committed run of this netlist.
 - The bench's victim-choice check covers one hit in flight; skipping a slot held by a replay,
   wrapping the pointer and a miss with no victim rest on the result checks of the other runs.
-- The RTL is not frozen: the top's clock tree and routing have yet to run on it, and may call for
-  last changes. Coverage on the RTL of 6049238: 100% of 1,091 lines and 359 branches, no exclusions;
-  mutants 30 of 30 and 20 of 20 (function run, 6049238).
+- The RTL is not frozen: the top's clock tree and routing have yet to run to their end on it, and
+  may call for last changes. The last change (935ad20) opens the lanes' result stage gate on the
+  registered grant, from top clock tree try D's worst path. Coverage on 935ad20: 100% of 1,091
+  lines and 359 branches, no exclusions; mutants 30 of 30 and 20 of 20 (function run, 935ad20).
