@@ -16,7 +16,9 @@
 # later ones at their measured delay. One clocked late moves to the leaf net,
 # under the same clock gate or none, whose driver's arrival plus the wire to
 # the register ($port_clock_wire ps/um, within $port_clock_reach um) comes
-# nearest the mean. Up to four rounds, each measured again.
+# nearest the mean. Up to four rounds, each measured again. Before them, the
+# leaves whose registers are mostly late port registers have their drivers
+# moved to earlier tree nets (retap_late_leaves).
 #
 # Sourced at the end of flow/block_clocks.tcl where the stage is asked to
 # (FLOW_PORT_CLOCKS), once the tiles' clock pins are joined.
@@ -151,6 +153,122 @@ proc clock_net_candidates {} {
   return $found
 }
 
+# Every tree net of each domain (any level), with its driver's output pin,
+# latest arrival (SS) and place: the sources a late leaf's driver can move to.
+proc tree_net_sources {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    if {[llength [$net getBTerms]]} continue
+    set domain [clock_domain $net]
+    if {$domain eq ""} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} continue
+      lassign [$iterm getAvgXY] ok x y
+      dict lappend found $domain [list $net $arrival $x $y]
+    }
+  }
+  return $found
+}
+
+# The driving buffer of a leaf net whose registers are mostly late port
+# registers has its input moved to an earlier tree net of the same domain
+# within $port_clock_retap um, aimed at the leaf's median lateness. A whole
+# branch can be late, so that no leaf near a register is earlier (try F of
+# the top's third clock tree: lane 0's hit pin registers 132 to 135 ps late on
+# five leaves side by side).
+set port_clock_retap 80
+proc retap_late_leaves {insts latencies means} {
+  set late {}
+  foreach inst $insts {
+    set offsets [register_offsets $inst $latencies $means]
+    if {abs([worst_offset $offsets]) <= $::port_clock_tolerance} continue
+    set ss_offset [dict get $offsets ss]
+    if {$ss_offset <= 0} continue
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend late [$net getName] $ss_offset
+  }
+  set sources ""
+  set moved 0
+  set block [ord::get_db_block]
+  dict for {name offsets} $late {
+    set net [$block findNet $name]
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[llength $offsets] * 2 < $registers} continue
+    if {$sources eq ""} {
+      set sources [tree_net_sources]
+    }
+    set input [$driver findITerm A]
+    set domain [clock_domain [$input getNet]]
+    if {$domain eq "" || ![dict exists $sources $domain]} continue
+    set source_arrival ""
+    foreach other [[$input getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set source_arrival [get_property [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    if {$source_arrival eq ""} continue
+    set lateness [lindex [lsort -real $offsets] [expr {[llength $offsets] / 2}]]
+    set aim [expr {$source_arrival - $lateness}]
+    lassign [$driver getLocation] bx by
+    set best ""
+    set best_error $lateness
+    foreach candidate [dict get $sources $domain] {
+      lassign $candidate candidate_net arrival x y
+      if {$candidate_net eq $net} continue
+      set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($::dbu)}]
+      if {$distance > $::port_clock_retap} continue
+      set error [expr {abs($arrival + $::port_clock_wire * $distance - $aim)}]
+      if {$error < $best_error - 5.0} {
+        set best $candidate_net
+        set best_error $error
+      }
+    }
+    # never onto a net below the leaf itself
+    if {$best ne "" && $best ne [$input getNet] && [clock_domain $best] eq $domain && ![below $best $net]} {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+# whether net hangs below the given net through buffers
+proc below {net above} {
+  for {set seen 0} {$seen < 64} {incr seen} {
+    if {$net eq $above} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc add_port_clock_buffer {inst} {
   set block [ord::get_db_block]
   lassign [$inst getLocation] x y
@@ -206,6 +324,15 @@ foreach clock [all_clocks] {
     puts [format "port clocks, %s: before, registers on port paths %.1f to %.1f ps off the mean" \
       $clock_name [lindex $spread 0] [lindex $spread end]]
   }
+  for {set round 1} {$round <= 3} {incr round} {
+    set moved [retap_late_leaves $insts $latencies $means]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set latencies [latency_by_name $pins]
+    puts "port clocks, $clock_name leaf round $round: $moved late leaves moved to earlier tree nets"
+    if {!$moved} break
+  }
+  set ss_mean [expr {[dict get $means ss] * 1e12}]
   for {set round 1} {$round <= 4} {incr round} {
     set candidates [clock_net_candidates]
     set taken {}

@@ -87,3 +87,8 @@ registers each: the whole branch there is late, so no leaf within reach is earli
 register cannot be mended by moving it to another leaf. ``flow/port_clocks.tcl`` now first moves
 the driver of such a leaf (most of its registers late port registers) to an earlier tree net of
 the same domain within 80 um, aimed at the leaf's median lateness, and measures again.
+
+Read in a scratch session that repeated try F's steps with this change on try F's tree database:
+19 leaves moved in the first leaf round and none in the second; the register rounds then added
+624 delay buffers (some moved leaves came out early) and moved 14 registers. After: -19.7 to
++101.6 ps off the mean, 115 registers beyond 20 ps (149 before the change). Not yet run as a stage.

@@ -121,7 +121,7 @@ In short:
   ungated mean, the tiles 503.6 to 562.1 ps for a target of 532.2 ps, each on a driver of its own.
   Still open: 149 registers on port paths 20 to 134.7 ps late against the mean (lane 0's hit pin
   registers on a late branch; `flow/port_clocks.tcl` now moves such a leaf's driver to an earlier
-  net, read in a scratch session only), setup repair that starts at -181.9 ps and had not ended
+  net, which left 115 late by up to 101.6 ps in a scratch session, not yet run as a stage), setup repair that starts at -181.9 ps and had not ended
   its first pass after 70 minutes, hold repair, routing, GDS and sign-off. The placement itself
   misses the -50 ps bound at -60.4 ps, on the result pin registers' hold multiplexers.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
