@@ -223,9 +223,9 @@ record in this folder.
      - n/a
    * - top clock tree 3, try F (top_cts_3)
      - dms_top
-     - clock tree, gate balance, tiles, port registers, repair_design (stopped in setup repair)
-     - -181.9
-     - -163,012
+     - clock tree, gate balance, tiles, port registers, setup repair (stopped in hold repair)
+     - -221.3
+     - -150,905
      - -237.9
      - not routed
      - not routed

@@ -76,8 +76,14 @@ then run as the stage:
    * - setup repair
      - started at -181.9 ps, TNS -163,012 ps, 2,239 endpoints (try E: 2,727), worst at
        ``lane[2].u_results.res_pin_q_reg[94]/D``: the path from ``res_ready[2]`` through the
-       hold multiplexers of the result pin registers, the placement's worst path too. The first
-       pass had not ended after 70 minutes when the session ended, and the run was stopped there.
+       hold multiplexers of the result pin registers, the placement's worst path too. Ended after
+       about 95 minutes (RSZ-0062, unable to repair all): -221.3 ps, TNS -150,905 ps, 1,000
+       endpoints, worst at ``scan_in_q_reg[1]/SI``; 1,962 cells resized (1,459 of them a Vt
+       swap), 251 buffers, 47 clones
+   * - hold repair
+     - 12,876 endpoints below the hold margin, worst -237.9 ps at
+       ``lane[0].u_front.hit_pin_data_q_reg[25]/D``, one of the late hit pin registers below;
+       still in its first pass when the run was stopped
 
 Of the 149 late registers on port paths, read in a scratch session that repeated try F's steps
 on its tree database, 137 hang from ungated leaves and 12 from one split copy of lane 0's result

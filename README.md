@@ -22,7 +22,7 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile after global route and repair: 0.0 ps setup, +5.4 ps hold (detailed route not converged: one net next to two clock root nets); trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_3, tile_route_1 | a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement on the RTL of 935ad20: -60.4 ps, TNS -331.5 ps (misses the -50 ps bound; worst from `res_ready[2]` through the result pin registers' hold multiplexers); on 6049238 it was -25.0 ps. Clock tree: setup repair started at -181.9 ps, 2,239 endpoints, and had not ended its first pass when stopped (open) | top_cts_3 (placement 13, try F), top_place_5 (run 12) | c860694, c45f111 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement on the RTL of 935ad20: -60.4 ps, TNS -331.5 ps (misses the -50 ps bound; worst from `res_ready[2]` through the result pin registers' hold multiplexers); on 6049238 it was -25.0 ps. Clock tree: setup repair from -181.9 ps to -221.3 ps, TNS -150,905 ps (1,000 endpoints), worst at the scan input register's SI; hold repair stopped at its start at -237.9 ps (open) | top_cts_3 (placement 13, try F), top_place_5 (run 12) | c860694, c45f111 |
 | hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -237.9 ps after the clock tree's legalization, before hold repair (try F, open) | tile_route_1, top_cts_3 | 76104de, c860694 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
@@ -121,8 +121,8 @@ In short:
   ungated mean, the tiles 503.6 to 562.1 ps for a target of 532.2 ps, each on a driver of its own.
   Still open: 149 registers on port paths 20 to 134.7 ps late against the mean (lane 0's hit pin
   registers on a late branch; `flow/port_clocks.tcl` now moves such a leaf's driver to an earlier
-  net, which left 115 late by up to 101.6 ps in a scratch session, not yet run as a stage), setup repair that starts at -181.9 ps and had not ended
-  its first pass after 70 minutes, hold repair, routing, GDS and sign-off. The placement itself
+  net, which left 115 late by up to 101.6 ps in a scratch session, not yet run as a stage), setup repair that ends at -221.3 ps (1,000 endpoints), hold repair (12,876
+  endpoints, -237.9 ps at a late hit pin register), routing, GDS and sign-off. The placement itself
   misses the -50 ps bound at -60.4 ps, on the result pin registers' hold multiplexers.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
   (`make power-sources`, signoff/*.power.toml); neither level's ir check has run on them.
