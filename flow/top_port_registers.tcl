@@ -1,10 +1,21 @@
-# Port registers of the top's result streams: each lane's result pin register
-# (res_data and res_valid) stands at the nearest free site to its pin, fixed
-# before global placement. The tile stacks reach the east edge of the core, so
-# for most pins that site lies at the east end of a tile channel. Left free, the
-# placer put lane 2's pin registers up to 135 um from their pins and the queue
-# 190 um west of them, and res_ready, which arrives 400 ps into the cycle,
-# crossed that distance twice on its way to the hold multiplexers.
+# Port registers of the top, each at the nearest free site to its pin, fixed
+# before global placement ("every port is registered next to its pin",
+# Architecture, Ports).
+#
+# Result streams: each lane's result pin register (res_data and res_valid) of
+# the lanes named in top_port_register_lanes. The tile stacks reach the east
+# edge of the core, so for most pins that site lies at the east end of a tile
+# channel. Left free, the placer put lane 2's pin registers up to 135 um from
+# their pins and the queue 190 um west of them, and res_ready, which arrives
+# 400 ps into the cycle, crossed that distance twice on its way to the hold
+# multiplexers.
+#
+# Scan ports on the south edge: the first register of each chain's input
+# (scan_in_q, cfg_scan_in_q) and the last of its output (scan_out_q,
+# cfg_scan_out_q). Left free on placement 13 of the top's third clock tree
+# record, the placer put chains 0 to 3 and 8 to 11's input registers beside
+# their second stages near the tiles, up to 444 um north of their pins, and
+# after the clock tree scan_in_q_reg[1] was the worst setup endpoint.
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -31,9 +42,16 @@ proc over_macro {x0 y0 x1 y1} {
 # rows, and the sites of placed cells near the east edge (taps, slots)
 set core [$block getCoreArea]
 set band [expr {round($top_port_register_band * $dbu)}]
+proc in_bands {box} {
+  expr {[$box xMax] >= [$::core xMax] - $::band || [$box yMin] <= [$::core yMin] + $::band}
+}
 set rows {}
+set south_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] <= [$core yMin] + $band} {
+    lappend south_rows [list [lindex [$row getOrigin] 1] $row]
+  }
   if {[$box xMax] < [$core xMax] - $band} continue
   lappend rows [list [lindex [$row getOrigin] 1] $row]
 }
@@ -41,8 +59,8 @@ set ::port_used {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box xMax] < [$core xMax] - $band} continue
-  foreach entry $rows {
+  if {![in_bands $box]} continue
+  foreach entry [concat $rows $south_rows] {
     lassign $entry y row
     if {$y < [$box yMin] || $y >= [$box yMax]} continue
     lassign [$row getOrigin] x0
@@ -142,5 +160,78 @@ foreach lane $top_port_register_lanes {
     incr placed
   }
 }
+
+# The nearest free sites to a point on the south edge, rows taken in order of
+# distance from it and sites outward from x in each; each register keeps a
+# free site beside it, as above.
+proc place_near_south {inst x y} {
+  set width [expr {[[$inst getMaster] getWidth] / $::site_width_dbu}]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  foreach entry [lsort -integer -index 0 [lmap entry $::south_rows {list [expr {abs([lindex $entry 0] - $y)}] {*}$entry}]] {
+    lassign $entry dy row_y row
+    if {$best ne "" && $dy >= [lindex $best 0]} break
+    lassign [$row getOrigin] x0
+    set sites [[$row getBBox] dx]
+    set sites [expr {$sites / $::site_width_dbu}]
+    set centre [expr {($x - $x0) / $::site_width_dbu}]
+    for {set step 0} {$step < 4000} {incr step} {
+      set found 0
+      foreach first [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+        if {$first < 0 || $first + 2 * $width > $sites} continue
+        set lx [expr {$x0 + $first * $::site_width_dbu}]
+        set cost [expr {$dy + abs($x - $lx)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} continue
+        if {[over_macro $lx $row_y [expr {$lx + 2 * $width * $::site_width_dbu}] [expr {$row_y + $height}]]} continue
+        set free 1
+        for {set s $first} {$s < $first + 2 * $width} {incr s} {
+          if {[dict exists $::port_used [list [$row getName] $s]]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set best [list $cost $row $first $lx $row_y]
+        set found 1
+        break
+      }
+      if {$found || ($best ne "" && $step * $::site_width_dbu >= [lindex $best 0])} break
+    }
+  }
+  if {$best eq ""} {
+    error "top port registers: no free site for [$inst getName]"
+  }
+  lassign $best cost row first lx ly
+  $inst setOrient [$row getOrient]
+  $inst setLocation $lx $ly
+  $inst setPlacementStatus FIRM
+  for {set s $first} {$s < $first + 2 * $width} {incr s} {
+    dict set ::port_used [list [$row getName] $s] 1
+  }
+  return [expr {$cost / $::dbu}]
+}
+
+set scan_pairs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_pairs [list "scan_in\[$chain\]" "scan_in_q_reg\[$chain\]"]
+  lappend scan_pairs [list "scan_out\[$chain\]" "scan_out_q_reg\[$chain\]"]
+}
+lappend scan_pairs {scan_in[15] cfg_scan_in_q_reg} {scan_out[15] cfg_scan_out_q_reg}
+set scan_placed 0
+set scan_worst 0
+foreach pair $scan_pairs {
+  lassign $pair port register
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "top port registers: no port $port"
+  }
+  set box [$bterm getBBox]
+  set inst [find_inst $register]
+  set distance [place_near_south $inst [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]]
+  set scan_worst [expr {max($scan_worst, $distance)}]
+  puts $report [format "%-16s %-48s %7.2f um" $port $register $distance]
+  incr scan_placed
+}
 close $report
 puts [format "top port registers: %d result pin registers, at most %.1f um from their pins' row" $placed $worst]
+puts [format "top port registers: %d scan port registers, at most %.1f um from their pins" $scan_placed $scan_worst]

@@ -239,3 +239,12 @@ record in this folder.
      - 0
      - 10 at iteration 11
      - n/a
+   * - top placement 14 (top_cts_4)
+     - dms_top
+     - global and detailed placement, scan port registers fixed at their pins
+     - -41.6
+     - -137
+     - -25.9
+     - not routed
+     - not routed
+     - 19,627 (23.0%)
