@@ -248,3 +248,21 @@ record in this folder.
      - not routed
      - not routed
      - 19,627 (23.0%)
+   * - top clock tree 4, try G (top_cts_4)
+     - dms_top
+     - clock tree, gate balance, tiles, port registers with leaf retap, setup repair (hold repair: see record)
+     - -86.2
+     - -150,004
+     - -207.8
+     - not routed
+     - not routed
+     - n/a
+   * - stitched tile 5 (tile_route_5)
+     - dms_tile
+     - global route and repair, detailed route to iteration 8 (stopped)
+     - 0.0
+     - 0
+     - +5.4
+     - 0
+     - 21 at iteration 8
+     - n/a

@@ -9,9 +9,14 @@
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.25}
 # Iterations of the detailed router, then rounds that route again only the
 # nets of the markers left (route.tcl). The tile of 6049238 reached one
-# violation at iteration 12 and kept it to iteration 53.
-set droute_end_iterations 16
-set droute_repair_rounds 3
+# violation at iteration 12 and kept it to iteration 53, and the stitched tile
+# kept one from iteration 12 to 16 (tile back end 3). Each round starts again
+# from the router's first iteration over the whole tile and runs to the same
+# cap (16 iterations in round 1 of tile back end 3), and an iteration took 15
+# to 52 minutes at 10 threads in tile back end 5, so the cap is 12 and there
+# is one round.
+set droute_end_iterations 12
+set droute_repair_rounds 1
 # The kit has no antenna diode.
 set antenna_diode {}
 

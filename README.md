@@ -22,11 +22,11 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile after global route and repair: 0.0 ps setup, +5.4 ps hold (detailed route not converged: one net next to two clock root nets); trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_3, tile_route_1 | a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement on the RTL of 935ad20: -60.4 ps, TNS -331.5 ps (misses the -50 ps bound; worst from `res_ready[2]` through the result pin registers' hold multiplexers); on 6049238 it was -25.0 ps. Clock tree: setup repair from -181.9 ps to -221.3 ps, TNS -150,905 ps (1,000 endpoints), worst at the scan input register's SI; hold repair stopped at its start at -237.9 ps (open) | top_cts_3 (placement 13, try F), top_place_5 (run 12) | c860694, c45f111 |
-| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -237.9 ps after the clock tree's legalization, before hold repair (try F, open) | tile_route_1, top_cts_3 | 76104de, c860694 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; hold repair and routing open | top_cts_4 (placement 14, try G) | 4f47fb0 |
+| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open) | tile_route_1, top_cts_4 | 76104de, 4f47fb0 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
-| SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.6% placed | tile_route_2, top_cts_3 (placement 13) | a1033fd, 935ad20 |
+| SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.4% placed | tile_route_2, top_cts_4 (placement 14) | a1033fd, 4f47fb0 |
 | tile utilization | 58% | 58.0% of the core by synthesized area; 70.7% routed, with taps, scan, tree and hold buffers | tile_route_1 | 76104de |
 | tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
 | top cells | planned 38,000 (estimate 19,000) | 113,439 at synthesis (open) | top_cts_3 (placement 13) | 935ad20 |
@@ -112,18 +112,22 @@ check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-
 Every check that a whole `signoff run` still fails is listed, with its reason, in `signoff/pending`.
 In short:
 
-- The stitched tile has no GDS or sign-off run yet. Its route ran again from a clean build
-  directory with the reroute rounds of 711741b (tile_route_4 in runs/runs.rst): detailed routing
-  had 10 violations at iteration 10 and was still iterating when the run was stopped. The trial tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what the ECO
-  stage is for; on the trial database it closed setup in the flow's own timing.
-- The top's clock tree (top_cts_3, try F) keeps the clock gates and the tiles off the tree
-  builder's macro tree and balances them: gated registers' means within -16.7 to +28.3 ps of the
-  ungated mean, the tiles 503.6 to 562.1 ps for a target of 532.2 ps, each on a driver of its own.
-  Still open: 149 registers on port paths 20 to 134.7 ps late against the mean (lane 0's hit pin
-  registers on a late branch; `flow/port_clocks.tcl` now moves such a leaf's driver to an earlier
-  net, which left 115 late by up to 101.6 ps in a scratch session, not yet run as a stage), setup repair that ends at -221.3 ps (1,000 endpoints), hold repair (12,876
-  endpoints, -237.9 ps at a late hit pin register), routing, GDS and sign-off. The placement itself
-  misses the -50 ps bound at -60.4 ps, on the result pin registers' hold multiplexers.
+- The stitched tile has no GDS or sign-off run yet. Its detailed route reproduces the same
+  violation counts at 9 and 10 threads (21 after iteration 8, tile_route_4 and tile_route_5) but
+  ran about four hours to iteration 8 on this machine, against 56 minutes to iteration 12 in
+  tile_route_3; the route settings now cap it at 12 iterations and one reroute round. The trial
+  tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what the ECO stage is for; on the trial
+  database it closed setup in the flow's own timing.
+- The top (top_cts_4): placement 14, with the scan ports' registers fixed at their pins, meets the
+  placement bound at -41.6 ps. Its clock tree (try G) brings the gated registers within -12.6 to
+  +35.6 ps of the ungated mean and the tiles to 491.2 to 545.5 ps for a target of 511.8 ps, and
+  setup repair ends at -86.2 ps. Still open: 209 registers on port paths 20 to 128.1 ps late
+  against the mean (108 of them below lane 3's result pin gate, an ICGx1 that takes 122 ps;
+  the gates are to be sized from their load), hold repair (12,240 endpoints, -207.8 ps at its
+  start), routing, GDS and sign-off. A global route of placement 14 in a scratch session
+  overflowed in 10,007 global cells, 85% of it on M6 over and west of the east tile stacks
+  (x = 336 to 408 um), with 22% of the resources used overall; the route stage stops on any
+  overflow, so this comes first.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
   (`make power-sources`, signoff/*.power.toml); neither level's ir check has run on them.
 - The top's own logic is 113,300 cells against the specification's planned 38,000, so its size
