@@ -180,7 +180,11 @@ proc tree_net_sources {} {
 # within $port_clock_retap um, aimed at the leaf's median lateness. A whole
 # branch can be late, so that no leaf near a register is earlier (try F of
 # the top's third clock tree: lane 0's hit pin registers 132 to 135 ps late on
-# five leaves side by side).
+# five leaves side by side). The estimate leaves out the load that a move adds
+# to its new net, so no net takes more than one leaf a round, and none is a
+# clock gate's output: on try G of the top's fourth clock tree record the
+# leaves of lane 3's result pin gate were all moved onto the gate's own
+# output, and the ICGx1, driving them straight, took 122 ps.
 set port_clock_retap 80
 proc retap_late_leaves {insts latencies means} {
   set late {}
@@ -194,6 +198,7 @@ proc retap_late_leaves {insts latencies means} {
   }
   set sources ""
   set moved 0
+  set taken {}
   set block [ord::get_db_block]
   dict for {name offsets} $late {
     set net [$block findNet $name]
@@ -229,6 +234,7 @@ proc retap_late_leaves {insts latencies means} {
     foreach candidate [dict get $sources $domain] {
       lassign $candidate candidate_net arrival x y
       if {$candidate_net eq $net} continue
+      if {[dict exists $taken [$candidate_net getName]] || [gate_output $candidate_net]} continue
       set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($::dbu)}]
       if {$distance > $::port_clock_retap} continue
       set error [expr {abs($arrival + $::port_clock_wire * $distance - $aim)}]
@@ -241,10 +247,20 @@ proc retap_late_leaves {insts latencies means} {
     if {$best ne "" && $best ne [$input getNet] && [clock_domain $best] eq $domain && ![below $best $net]} {
       $input disconnect
       $input connect $best
+      dict set taken [$best getName] 1
       incr moved
     }
   }
   return $moved
+}
+# whether a net is driven by a clock gate
+proc gate_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 # whether net hangs below the given net through buffers
 proc below {net above} {

@@ -259,10 +259,10 @@ record in this folder.
      - n/a
    * - stitched tile 5 (tile_route_5)
      - dms_tile
-     - global route and repair, detailed route to iteration 8 (stopped)
+     - global route and repair, detailed route to iteration 11 (stopped)
      - 0.0
      - 0
      - +5.4
      - 0
-     - 21 at iteration 8
+     - 10 at iteration 11
      - n/a

@@ -16,13 +16,14 @@ three reroute rounds), beside the top's placement (5 threads) and clock tree (4 
        (as in tile back ends 2 to 4)
    * - detailed route
      - 17,913, 4,892, 3,676, 518, 226, 138, 98, 28 and 21 violations after iterations 0 to 8,
-       the sequence of tile back end 4 (9 threads) to this point. Iterations took 26, 34, 30, 24,
+       the sequence of tile back end 4 (9 threads) to this point, then 20, 10 and 10 after iterations
+       9 to 11 (9, 6 and fewer minutes each). Iterations took 26, 34, 30, 24,
        16, 17, 17, 52 and 23 minutes (the router's own elapsed time), about four hours to
        iteration 8, against 56 minutes to iteration 12 in tile back end 3 at the same thread
        count. In iteration 7 one worker ran alone on one core for most of its 52 minutes while
        the others waited.
    * - stopped
-     - in iteration 9 or later when the session's runs were stopped; no GDS, no sign-off run
+     - in iteration 12 when the runs were stopped; no GDS, no sign-off run
 
 Change for the next run (``flow/settings/dms_tile.route.tcl``): the router is capped at 12
 iterations and gets one reroute round instead of three. Tile back end 3 kept one violation from

@@ -94,7 +94,13 @@ are the stage's own lines in ``build/dms_top/cts/dms_top.cts.log``.
        ``scan_in_q_reg[1]/SI``)
    * - hold repair
      - 12,240 endpoints below the margin at its start, worst -207.8 ps at
-       ``lane[2].u_front.hit_stage_data_q_reg[3]/SI`` (12,876, -237.9 ps)
+       ``lane[2].u_front.hit_stage_data_q_reg[3]/SI`` (12,876, -237.9 ps); 1,063 hold buffers
+       and RSZ-0064 (unable to repair all hold checks within margin): -181.9 ps, TNS -141,137 ps,
+       worst on the same scan input
+   * - legalization, second setup repair
+     - -174.3 ps setup, -181.6 ps hold after the hold buffers were legalized; the second setup
+       repair started at -174.3 ps on 1,812 endpoints, worst at
+       ``lane[0].u_cache.slot_tag_q_reg[5][24]/D``
 
 Late registers on port paths after try G, read in a scratch session that repeated the stage's
 gate balance, tile and port-register steps on try G's tree database (the same figures to the
@@ -103,17 +109,28 @@ each driver's arrival at SS:
 
 - 108 are lane 3's result pin registers, 98.5 to 98.8 ps late, all below lane 3's result pin
   gate (``lane[3].u_results.u_pin_gate``), which was not split because its 217 registers stand
-  within 25 um of each other at the east edge. The gate is an ICGx1 and drives its whole subtree:
-  122 ps from its input (795 ps) to its output (917 ps), where lane 2's unsplit pin gate takes
-  27 ps. The gate balance can only delay a gate, so a slow gate stays late.
+  within 25 um of each other at the east edge. The gate is an ICGx1 and at the end drives the
+  subtree's leaf buffers straight (``clkbuf_3_2__f_...`` hangs from the gate, where lane 2's pin
+  gate still drives its ``clkbuf_0``): 122 ps from its input (795 ps) to its output (917 ps),
+  where lane 2's takes 27 ps.
 - 29 are the reader's read-data pin registers (``u_reader.r_pin_data_q_reg``), 54 ps late below
   one split copy of the reader's pin gate, again an ICGx1 (77 ps from input to output).
 - 61 are the lanes' hit pin registers of lanes 0 to 2 (``u_front.hit_pin_*``), up to 67.5 ps
   late in lane 0 and 128.1 ps for ``lane[2].u_front.hit_pin_valid_q_reg``, on leaf buffers at
   the die's north-west, whose input wires run 100 to 150 um from the last tree buffer.
 
-Next: size each clock gate from the load it drives (ICGx2 to ICGx5 are in the kit) before the
-gate balance measures it, and give the leaves of the north-west port registers a driver near them.
+A second scratch session sized every gate from its measured delay before the balance (the
+slowest took 70.0 ps; four rounds took it to 48.1 ps) and left the result unchanged: -20.6 to
++128.1 ps, 209 beyond 20 ps. Lane 3's gate was below 40 ps then and stayed an ICGx1, so its
+122 ps comes later, from the leaf retap of ``flow/port_clocks.tcl``: the gate's output is the
+earliest net of its domain, the retap aims each late leaf at an earlier net without counting the
+load the move adds, and all eight of lane 3's leaf buffers were moved onto the gate's output (9 loads there after the
+steps, 1 on the tree database), which then slowed the whole domain. The sizing was not kept. The retap now takes no clock gate's output and
+moves at most one leaf onto any net in a round. Read in a third scratch session on try G's tree
+database with that change: 23 leaves moved in the first leaf round and 1 in the second (27 and 9
+before); -20.3 to +128.3 ps after the register rounds, 182 beyond 20 ps (209 in try G). The
+latest is still ``lane[2].u_front.hit_pin_valid_q_reg`` on its long leaf wire. Not yet run as a
+stage.
 
 Global route of placement 14
 ----------------------------
@@ -133,7 +150,7 @@ The total use is 22%, but 10,007 global cells overflow, nearly all horizontally 
 overflow on M6. Binned by 24 um, the worst bins lie over and just west of the east tile stacks
 (lanes 2 and 3, whose tiles span x = 341 to 499 um), at x = 336 to 408 um, y = 24 to 120 um and
 240 to 336 um. Each tile has 781 pins on M5 at its long edges, and every net of the east lanes'
-buses enters the stack from its west end. Not yet read: the usage of each layer over the tiles
+buses enters the stack from its west end. Of the overflowing cells, 7,063 have a horizontal capacity of 3, and 6,089 of those lie over the tiles' west ends (x = 340 to 410 um), where the tiles' obstructions take M1 to M5 and only M6 is left for horizontal wires. Not yet read: the usage of each layer over the tiles
 and in the 10 um channels between them, and whether the tiles' supply connections (M5 to M8 via
 stacks) take M6 tracks there. The route stage stops on any overflow, so the top cannot be routed
 before this is resolved.

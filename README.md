@@ -113,7 +113,7 @@ Every check that a whole `signoff run` still fails is listed, with its reason, i
 In short:
 
 - The stitched tile has no GDS or sign-off run yet. Its detailed route reproduces the same
-  violation counts at 9 and 10 threads (21 after iteration 8, tile_route_4 and tile_route_5) but
+  violation counts at 9 and 10 threads (10 after iteration 11, tile_route_4 and tile_route_5) but
   ran about four hours to iteration 8 on this machine, against 56 minutes to iteration 12 in
   tile_route_3; the route settings now cap it at 12 iterations and one reroute round. The trial
   tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what the ECO stage is for; on the trial
@@ -122,9 +122,10 @@ In short:
   placement bound at -41.6 ps. Its clock tree (try G) brings the gated registers within -12.6 to
   +35.6 ps of the ungated mean and the tiles to 491.2 to 545.5 ps for a target of 511.8 ps, and
   setup repair ends at -86.2 ps. Still open: 209 registers on port paths 20 to 128.1 ps late
-  against the mean (108 of them below lane 3's result pin gate, an ICGx1 that takes 122 ps;
-  the gates are to be sized from their load), hold repair (12,240 endpoints, -207.8 ps at its
-  start), routing, GDS and sign-off. A global route of placement 14 in a scratch session
+  against the mean (108 of them below lane 3's result pin gate, whose leaves the port-register
+  retap moved onto the gate's own output; the retap now avoids gate outputs, which left 182 late
+  in a scratch session, not yet run as a stage), hold (hold repair took -207.8 to -181.9 ps and
+  stopped, RSZ-0064), routing, GDS and sign-off. A global route of placement 14 in a scratch session
   overflowed in 10,007 global cells, 85% of it on M6 over and west of the east tile stacks
   (x = 336 to 408 um), with 22% of the resources used overall; the route stage stops on any
   overflow, so this comes first.
