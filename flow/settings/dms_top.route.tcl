@@ -1,6 +1,9 @@
 # Control top: settings of the route, ECO and final stages
 
 # routing
+# Global routing sees the tiles' M5 obstruction as a block-level one
+# (flow/top_tile_masters.tcl).
+source flow/top_tile_masters.tcl
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.2 M6 0.1 M7 0.1}
 # Iterations of the detailed router, then rounds that route again only the
 # nets of the markers left (route.tcl). The tile of 6049238 reached one

@@ -126,9 +126,11 @@ In short:
   retap moved onto the gate's own output; the retap now avoids gate outputs, which left 182 late
   in a scratch session, not yet run as a stage), hold (hold repair took -207.8 to -181.9 ps and
   stopped, RSZ-0064), routing, GDS and sign-off. A global route of placement 14 in a scratch session
-  overflowed in 10,007 global cells, 85% of it on M6 over and west of the east tile stacks
-  (x = 336 to 408 um), with 22% of the resources used overall; the route stage stops on any
-  overflow, so this comes first.
+  overflowed in 10,007 global cells, 85% of it on M6 over the tiles: the global router reads the
+  tile's full M5 obstruction as taking five of the nine M6 tracks above it (top_route_1). For
+  global routing the tiles now carry that obstruction as a block-level one
+  (`flow/top_tile_masters.tcl`), which took the same probe to 1,673 cells (3,045 in total); the
+  route stage stops on any overflow, and the rest is still open.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
   (`make power-sources`, signoff/*.power.toml); neither level's ir check has run on them.
 - The top's own logic is 113,300 cells against the specification's planned 38,000, so its size
