@@ -64,3 +64,15 @@ M6's derated resource grew from 3,715,467 to 5,533,624; the overflowing global c
 10,007 to 1,673 and the total overflow from 34,555 to 3,045. The cells left lie mostly at x = 360
 to 400 um (the east stacks' west ends) and around x = 140 to 180 um, y = 100 um (the west stacks),
 many of them with a capacity of 0 or 1 next to the tiles' edges.
+
+With the fix and the default congestion iterations, as the route stage runs it (33 minutes 22
+seconds; the overflow was gone after 15 extra iterations)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2550508        634863           24.89%             0 /  0 / 0
+  M6             5533624       1083110           19.57%             0 /  0 / 0
+  Total         22734140       4725673           20.79%             0 /  0 / 0
+
+No global cell over capacity, 3,001,875 um of wire for 130,506 nets (the clock still one net).
+Not yet read: the route stage's own global route after the clock tree, and whether the detailed
+router finds the M6 room over the tiles that the global router now counts.

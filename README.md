@@ -129,8 +129,9 @@ In short:
   overflowed in 10,007 global cells, 85% of it on M6 over the tiles: the global router reads the
   tile's full M5 obstruction as taking five of the nine M6 tracks above it (top_route_1). For
   global routing the tiles now carry that obstruction as a block-level one
-  (`flow/top_tile_masters.tcl`), which took the same probe to 1,673 cells (3,045 in total); the
-  route stage stops on any overflow, and the rest is still open.
+  (`flow/top_tile_masters.tcl`), which took the same probe to 1,673 cells (3,045 in total) at three congestion iterations and
+  to none at the default iterations. The top's clock tree, routing, GDS and sign-off are still
+  open.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
   (`make power-sources`, signoff/*.power.toml); neither level's ir check has run on them.
 - The top's own logic is 113,300 cells against the specification's planned 38,000, so its size
