@@ -266,3 +266,21 @@ record in this folder.
      - 0
      - 10 at iteration 11
      - n/a
+   * - top clock tree 5, try H (top_cts_5)
+     - dms_top
+     - clock tree, gate balance, tiles, port registers with the changed leaf retap; setup repair running when stopped
+     - -633.5 (before repair)
+     - n/a
+     - -207.8 (before repair)
+     - not routed
+     - not routed
+     - n/a
+   * - stitched tile 6 (tile_route_6)
+     - dms_tile
+     - global route and repair, detailed route to iteration 12, one reroute round
+     - 0.0
+     - 0
+     - +5.4
+     - 0
+     - 1 at iteration 12
+     - n/a

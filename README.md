@@ -112,19 +112,19 @@ check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-
 Every check that a whole `signoff run` still fails is listed, with its reason, in `signoff/pending`.
 In short:
 
-- The stitched tile has no GDS or sign-off run yet. Its detailed route reproduces the same
-  violation counts at 9 and 10 threads (10 after iteration 11, tile_route_4 and tile_route_5) but
-  ran about four hours to iteration 8 on this machine, against 56 minutes to iteration 12 in
-  tile_route_3; the route settings now cap it at 12 iterations and one reroute round. The trial
-  tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what the ECO stage is for; on the trial
-  database it closed setup in the flow's own timing.
-- The top (top_cts_4): placement 14, with the scan ports' registers fixed at their pins, meets the
+- The stitched tile has no GDS or sign-off run yet. Capped at 12 iterations, its detailed route
+  reached 1 violation after iteration 12 (a short on M2 between a signal net and a clock root net)
+  in 4 hours 3 minutes at 11 threads, and its reroute round was still running when the runs were
+  stopped (tile_route_6). The trial tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what
+  the ECO stage is for; on the trial database it closed setup in the flow's own timing.
+- The top (top_cts_4, top_cts_5): placement 14, with the scan ports' registers fixed at their pins, meets the
   placement bound at -41.6 ps. Its clock tree (try G) brings the gated registers within -12.6 to
   +35.6 ps of the ungated mean and the tiles to 491.2 to 545.5 ps for a target of 511.8 ps, and
   setup repair ends at -86.2 ps. Still open: 209 registers on port paths 20 to 128.1 ps late
   against the mean (108 of them below lane 3's result pin gate, whose leaves the port-register
-  retap moved onto the gate's own output; the retap now avoids gate outputs, which left 182 late
-  in a scratch session, not yet run as a stage), hold (hold repair took -207.8 to -181.9 ps and
+  retap moved onto the gate's own output). The retap now avoids gate outputs; as a stage (try H,
+  top_cts_5) it left 182 late, up to 128.3 ps, and that run's repair had not finished when the
+  runs were stopped. Also open: hold (hold repair took -207.8 to -181.9 ps and
   stopped, RSZ-0064), routing, GDS and sign-off. A global route of placement 14 in a scratch session
   overflowed in 10,007 global cells, 85% of it on M6 over the tiles: the global router reads the
   tile's full M5 obstruction as taking five of the nine M6 tracks above it (top_route_1). For
