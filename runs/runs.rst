@@ -277,10 +277,10 @@ record in this folder.
      - n/a
    * - stitched tile 6 (tile_route_6)
      - dms_tile
-     - global route and repair, detailed route to iteration 12, one reroute round
+     - global route and repair, detailed route to iteration 12, one reroute round (stopped on 1 violation)
      - 0.0
      - 0
      - +5.4
      - 0
-     - 1 at iteration 12
+     - 1 after the reroute round
      - n/a

@@ -23,5 +23,14 @@ reroute round), beside the top's clock tree (4 threads) and global route probes 
        root net ``clknet_0_u_results.g_entry[7].g_corner[0].corner_clk``
    * - reroute round 1
      - both nets lose their wires (the clock net also its double-spacing rule) and are routed again:
-       51 violations after the router's first iteration, then its further iterations over those
-       markers
+       51, 18, 8, 2, 2, 2, 2, 1 and 1 violations over the round's iterations (the router's first
+       iteration again over the whole tile), about 1 hour 25 minutes; the one left is the same
+       short at the same place (``route_drc.rpt``)
+   * - end
+     - the stage stops on the violation (``detailed route leaves 1 violations``) and wrote
+       ``dms_tile.drc.odb``; antenna check: 0 nets in violation; no stamp, no extraction
+
+The round's first iterations cost about as much as the main run's last ones (12 minutes for its
+iteration 1, 6 for iteration 4), so a round on two nets adds about an hour. Rerouting the two nets
+brought the short back at the same 46 x 18 nm spot on M2, so it is not a matter of iterations: the
+pin access at that spot has not been read yet (the next step, on ``dms_tile.drc.odb``).
