@@ -195,3 +195,19 @@ puts [format "register mean after the blocks' clock pins were joined: %.1f ps at
 if {[info exists ::env(FLOW_PORT_CLOCKS)] && $::env(FLOW_PORT_CLOCKS)} {
   source flow/port_clocks.tcl
 }
+
+# The port budgets count from the register nearest the clock's mean arrival
+# (the constraints' at_mean_arrival), chosen when the constraints were read
+# after the tree: before the gates, the blocks and the port registers were
+# brought to the mean, and with no parasitics on the tree's new nets. The
+# constraints are read again now, so that repair counts the budgets from the
+# register nearest the mean of the finished tree. On the database of the
+# top's clock tree try I, read without parasitics the constraints took a
+# register 103 ps late at SS as the reference, and setup read -229.2 ps
+# (TNS -98.7 ns); read with them, a register 10 ps off the mean and
+# -134.4 ps (TNS -23.3 ns), in a scratch session (runs/top_route_2.rst).
+estimate_parasitics -placement
+read_sdc constraints/$design.func.sdc
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "port budget reference: $key"
+}

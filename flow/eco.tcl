@@ -20,8 +20,6 @@ source flow/reroute.tcl
 read_db $level_out/route/$design.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -35,6 +33,11 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+# The constraints are read once the parasitics are, since the port budgets
+# count from the register nearest the clock's mean arrival, which is only
+# that register with the wires' parasitics (runs/top_route_2.rst).
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
 
 # Rounds of swaps, the paths taken in each, the slack aimed at (ps) and the
 # slack that a swap must leave on the other check. The hold target covers the

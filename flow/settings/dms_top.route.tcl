@@ -4,6 +4,23 @@
 # Global routing sees the tiles' M5 obstruction as a block-level one
 # (flow/top_tile_masters.tcl).
 source flow/top_tile_masters.tcl
+# The port budgets count from the register nearest the clock's mean arrival
+# (the constraints' at_mean_arrival), which is only that register once the
+# wires have parasitics: a stage reads its constraints right after its
+# database, with none. On the database of the top's clock tree try I that
+# took a register 103 ps late at SS as the reference, and setup read
+# -229.2 ps against -134.4 ps with the constraints read once parasitics
+# were estimated (runs/top_route_2.rst). So at the top each estimate of the
+# parasitics is followed by a new reading of the constraints.
+if {[info commands top_estimate_parasitics] eq {}} {
+  rename estimate_parasitics top_estimate_parasitics
+  proc estimate_parasitics {args} {
+    uplevel 1 [list top_estimate_parasitics {*}$args]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      uplevel #0 [list read_sdc constraints/$::design.func.sdc]
+    }
+  }
+}
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.2 M6 0.1 M7 0.1}
 # Iterations of the detailed router, then rounds that route again only the
 # nets of the markers left (route.tcl). The tile of 6049238 reached one
