@@ -293,3 +293,21 @@ record in this folder.
      - not routed
      - not routed
      - n/a
+   * - top route stage on try I, scratch (top_route_2)
+     - dms_top
+     - global route and repair_design; stopped in setup repair (port budgets from the wrong reference register)
+     - -361.0 (global route)
+     - -305,945.0
+     - -88.2
+     - 0
+     - not routed
+     - n/a
+   * - top clock tree 7, try J (top_route_2)
+     - dms_top
+     - clock tree with the SRAM clock drivers, gate balance, tiles, port registers, setup repair; stopped in hold repair
+     - -121.0 (after setup repair)
+     - n/a
+     - -193.9 (before hold repair)
+     - not routed
+     - not routed
+     - n/a
