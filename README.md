@@ -145,7 +145,16 @@ In short:
   tile's full M5 obstruction as taking five of the nine M6 tracks above it (top_route_1). For
   global routing the tiles now carry that obstruction as a block-level one
   (`flow/top_tile_masters.tcl`), which took the same probe to 1,673 cells (3,045 in total) at three congestion iterations and
-  to none at the default iterations. Registers on port paths: 182 were 20 to 128.3 ps late
+  to none at the default iterations. The route stage itself, run in a scratch session on try I's
+  database, needed 30 extra congestion iterations (about 95 minutes at 2 threads) for a global
+  route with no overflow, at setup -361.0 ps (TNS -305.9 ns); its `repair_design` took about
+  50 minutes (top_route_2). Read there: every stage read its constraints right after its
+  database, before any parasitics, so the port budgets counted from a register 103 ps late
+  against the mean (at the placement estimate -229.2 ps, TNS -98.7 ns, against -134.4 ps and
+  -23.3 ns with the constraints read after the estimate). The top's clock tree stage now reads
+  them again once its clock steps are done, its route stage after each estimate, and the ECO
+  stage after the parasitics (`flow/block_clocks.tcl`, `flow/settings/dms_top.route.tcl`,
+  `flow/eco.tcl`). Registers on port paths: 182 were 20 to 128.3 ps late
   against the mean in try H, and 154 (up to 84.1 ps) in the scratch replay without obstruction
   awareness.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
