@@ -311,3 +311,12 @@ record in this folder.
      - not routed
      - not routed
      - n/a
+   * - top clock tree 8, try K (top_route_2)
+     - dms_top
+     - clock tree, gate balance, tiles and SRAMs, port registers, constraints read again, setup and hold repair (stage finished)
+     - -141.5
+     - -24,001.6
+     - -86.2
+     - not routed
+     - not routed
+     - n/a

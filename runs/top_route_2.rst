@@ -178,3 +178,30 @@ for a target of 478.1 ps; SRAM clock pins 759.5 to 862.3 ps against a register m
 173 port registers beyond 20 ps (-20.0 to +89.9 ps); before repair setup -636.9 ps and hold
 -193.9 ps; setup repair from -135.9 ps (1,874 endpoints) to -121.0 ps (1,148 endpoints); hold
 repair started at -193.9 ps on 9,913 endpoints.
+
+Try K
+-----
+
+``make top-cts`` on 1a5c3b4's scripts (the constraints read again at the end of the clock steps),
+4 threads, about 3 h 15 min, stamped. The tree and its steps up to the port registers are those of
+try J (gate balance -13.5 to +168.8 ps, 173 port registers beyond 20 ps, up to +89.9 ps), and so
+is the worst slack before repair (-636.9 ps setup, -193.9 ps hold), which lies on paths inside
+the top. Then, from the stage's log and ``build/dms_top/cts/cts.txt``::
+
+  setup repair:  -151.253 ps, 1,938 endpoints  ->  -134.583 ps, 497 endpoints
+  hold repair:   -193.942 ps, 9,904 endpoints, TNS -237431.4 ps
+                 ->  -118.617 ps, TNS -18301.9 ps, 22,524 hold buffers (+1.0% area), RSZ-0064
+  setup repair:  -135.061 ps, 769 endpoints  ->  -141.466 ps, 558 endpoints, RSZ-0062
+
+  cells 152954 (without taps), SLVT 7.1%
+  setup WNS -141.5 ps, TNS -24001.6 ps at SS
+  hold worst slack -86.2 ps, TNS -17196.7 ps at FF
+  clk at SS: register arrival 736.7 to 956.6 ps, mean 796.6 ps, skew 219.9 ps
+  clk at FF: register arrival 459.5 to 595.4 ps, mean 499.6 ps, skew 135.8 ps
+
+Against try I (top_cts_6): hold TNS at FF from -105.4 to -17.2 ns and the worst hold from
+-110.4 to -86.2 ps, for 22,524 hold buffers against 2,729; setup -141.5 ps against -112.7 ps,
+TNS -24.0 ns against -11.6 ns. The two count from different reference registers, so the setup
+figures are not like for like: try I's was chosen on the tree without parasitics. The worst setup
+paths (lane 2's result pin registers) were not read in this try. The route stage on this
+database has not run.
