@@ -22,8 +22,8 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile after global route and repair: 0.0 ps setup, +5.4 ps hold (detailed route not converged: one net next to two clock root nets); trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_3, tile_route_1 | a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; hold and routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I) | 4f47fb0, 8432fca |
-| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open); -191.3 ps on 10,456 endpoints in try I before hold repair, -110.4 ps after the stage (open) | tile_route_1, top_cts_4, top_cts_6 | 76104de, 4f47fb0, 8432fca |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K) | 4f47fb0, 8432fca, 1a5c3b4 |
+| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open); -191.3 ps on 10,456 endpoints in try I before hold repair, -110.4 ps after the stage; try K -86.2 ps, TNS -17.2 ns after the stage with 22,524 hold buffers (open) | tile_route_1, top_cts_4, top_cts_6, top_route_2 | 76104de, 4f47fb0, 8432fca, 1a5c3b4 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.4% placed | tile_route_2, top_cts_4 (placement 14) | a1033fd, 4f47fb0 |
@@ -154,7 +154,9 @@ In short:
   -23.3 ns with the constraints read after the estimate). The top's clock tree stage now reads
   them again once its clock steps are done, its route stage after each estimate, and the ECO
   stage after the parasitics (`flow/block_clocks.tcl`, `flow/settings/dms_top.route.tcl`,
-  `flow/eco.tcl`). Registers on port paths: 182 were 20 to 128.3 ps late
+  `flow/eco.tcl`). Clock tree try K on those scripts finished at setup -141.5 ps (TNS -24.0 ns)
+  and hold -86.2 ps (TNS -17.2 ns at FF) with 22,524 hold buffers; its route stage has not run
+  (top_route_2). Registers on port paths: 182 were 20 to 128.3 ps late
   against the mean in try H, and 154 (up to 84.1 ps) in the scratch replay without obstruction
   awareness.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
