@@ -71,3 +71,27 @@ marker it moves ``_48604_`` alone, by 4.05 um (resume 2). Whether that clears th
 only after the next whole route stage, which costs the tile's 4 hours of detailed routing again
 before its round (tile back end 6); that did not fit in the time left before landing, so the tile
 has no routed database, GDS, views or sign-off run yet.
+
+Whole route stage with the cell move
+------------------------------------
+
+``make tile-route FLOW_THREADS=11`` on b36cb86's scripts (about 5 h 45 min): global route and
+repair as in back end 6 (setup 0.0 ps, hold +5.4 ps, no overflow); detailed route 1 violation after
+iteration 12; then the round::
+
+  moved _48604_ by -0.378 um, -4.050 um
+  reroute round 1: 4 nets: _07369_ clknet_0_u_results.g_entry\[7\].g_corner\[0\].corner_clk _07391_ _33200_
+  detailed route after reroute round 1: 1 violations
+  antenna: 0 nets in violation
+
+The round's iterations went 62, 23, 6, 6, 1, 1, 1, 1, 1 violations. The one left is the same
+short::
+
+  violation type: Short
+  	srcs: net:_07369_ net:clknet_0_u_results.g_entry\[7\].g_corner\[0\].corner_clk
+  	bbox = (106.4830, 19.8180) - (106.5290, 19.8360) on Layer M2
+
+So the XOR's pin A was not the cause: with the cell 4.05 um away the router puts the two nets
+into the same M2 box again. The stage stopped without a routed database; the database after the
+round is ``build/dms_tile/route/dms_tile.drc.odb``. Not yet read: what else lies in that box
+after the move.

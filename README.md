@@ -121,8 +121,10 @@ In short:
   at a marker to the nearest free sites and routes its nets again (`flow/reroute.tcl`); on this
   marker it moves that cell by 4.05 um. Two rounds started from the saved database instead of
   the stage's own session stopped on a pin without an access point (DRT-1231), so the change
-  has not yet run in a whole route stage, which takes the tile's four hours of detailed routing
-  again. The trial tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what
+  ran in a whole route stage (about 5 h 45 min at 11 threads): the round moved that cell by
+  4.05 um and routed its four nets again, and the same short between the same two nets came back
+  in the same M2 box (tile_route_7), so the cell was not the cause and the stage again stopped
+  without a routed database. The trial tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what
   the ECO stage is for; on the trial database it closed setup in the flow's own timing.
 - The top (top_cts_4 to top_cts_6): placement 14, with the scan ports' registers fixed at their
   pins, meets the placement bound at -41.6 ps. In clock tree try H the tree builder's
