@@ -320,3 +320,12 @@ record in this folder.
      - not routed
      - not routed
      - n/a
+   * - stitched tile 7 (tile_route_7)
+     - dms_tile
+     - global route and repair, detailed route to iteration 12, one reroute round with the cell move (stopped on 1 violation)
+     - 0.0
+     - 0
+     - +5.4
+     - 0
+     - 1 after the reroute round
+     - n/a
