@@ -92,6 +92,25 @@ check-targets-bad: tile-final
 	  grep FAIL build/targets/bad/check.log; echo "target check refused the bad tile, as it must"; \
 	fi
 
+# The route stage's second step (flow/route_check.tcl) must refuse a routed
+# tile on which one cell was moved onto another.
+.PHONY: route-check-bad
+route-check-bad: tile-route
+	rm -rf build/route_check_bad
+	mkdir -p build/route_check_bad
+	DESIGN=dms_tile FLOW_OUT=build/route_check_bad/dms_tile $(OPENROAD) scripts/route_check_bad.tcl \
+	  > build/route_check_bad/make_bad.log 2>&1
+	if $(call flow_env,dms_tile) FLOW_OUT=build/route_check_bad/dms_tile $(OPENROAD) flow/route_check.tcl \
+	     > build/route_check_bad/check.log 2>&1; then \
+	  tail -n 5 build/route_check_bad/check.log; echo "the route check passed a bad tile"; exit 1; \
+	elif grep -q "^check around the marker .*: [1-9][0-9]* violations" build/route_check_bad/check.log \
+	     && grep -q "the routed database fails the check" build/route_check_bad/check.log; then \
+	  grep "^check around\|^placement check" build/route_check_bad/check.log; \
+	  echo "the route check refused the bad tile, as it must"; \
+	else \
+	  tail -n 20 build/route_check_bad/check.log; echo "the route check stopped for another reason"; exit 1; \
+	fi
+
 # Feed points of the static drop analysis of both levels, written into
 # signoff/dms_top.power.toml and signoff/dms_tile.power.toml from the top's
 # power grid; the files are committed, and this target writes them again.

@@ -23,13 +23,26 @@ endef
 
 common_tcl := flow/platform.tcl flow/load.tcl
 
+# The route stage: route.tcl, and where it stops on the detailed router's
+# count alone, route_check.tcl on the database that it wrote (see there).
+# Arguments: design, settings put ahead of the command.
+define run_route_stage
+	mkdir -p build/$(1)/route
+	rm -f build/$(1)/route/stamp.* build/$(1)/route/route.txt build/$(1)/route/$(1).drc.odb
+	$(call flow_env,$(1)) $(2) $(OPENROAD) flow/route.tcl > build/$(1)/route/$(1).route.log 2>&1 \
+	  || { tail -n 5 build/$(1)/route/$(1).route.log; \
+	       $(call flow_env,$(1)) $(2) $(OPENROAD) flow/route_check.tcl > build/$(1)/route/$(1).route_check.log 2>&1 \
+	         || { tail -n 40 build/$(1)/route/$(1).route_check.log; exit 1; }; }
+	touch $@
+endef
+
 # logic tile
 tile_synth_hash := $(call hash,,$(TILE_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/settings/dms_tile.tcl)
 tile_floorplan_hash := $(call hash,$(tile_synth_hash),$(common_tcl) flow/floorplan.tcl flow/tile_pins.tcl flow/tile_slots.tcl flow/scan_swap.tcl)
 tile_pdn_hash := $(call hash,$(tile_floorplan_hash),$(common_tcl) flow/pdn.tcl)
 tile_place_hash := $(call hash,$(tile_pdn_hash),$(common_tcl) flow/place.tcl flow/scan_stitch.tcl constraints/dms_tile.func.sdc)
 tile_cts_hash := $(call hash,$(tile_place_hash),$(common_tcl) flow/cts.tcl constraints/dms_tile.func.sdc)
-tile_route_hash := $(call hash,$(tile_cts_hash),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl)
+tile_route_hash := $(call hash,$(tile_cts_hash),$(common_tcl) flow/route.tcl flow/route_check.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl)
 tile_eco_hash := $(call hash,$(tile_route_hash),$(common_tcl) flow/eco.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl constraints/dms_tile.func.sdc)
 tile_final_hash := $(call hash,$(tile_eco_hash),$(common_tcl) flow/final.tcl flow/settings/dms_tile.route.tcl scripts/write_gds.py)
 # The tile's views for the top. The hand-off views in build/dms_tile/views
@@ -69,7 +82,7 @@ $(call stamp,dms_tile,place,$(tile_place_hash)): $(call stamp,dms_tile,pdn,$(til
 $(call stamp,dms_tile,cts,$(tile_cts_hash)): $(call stamp,dms_tile,place,$(tile_place_hash))
 	$(call run_stage,dms_tile,cts,$(OPENROAD) flow/cts.tcl)
 $(call stamp,dms_tile,route,$(tile_route_hash)): $(call stamp,dms_tile,cts,$(tile_cts_hash))
-	$(call run_stage,dms_tile,route,$(OPENROAD) flow/route.tcl)
+	$(call run_route_stage,dms_tile,)
 $(call stamp,dms_tile,eco,$(tile_eco_hash)): $(call stamp,dms_tile,route,$(tile_route_hash))
 	$(call run_stage,dms_tile,eco,$(OPENROAD) flow/eco.tcl)
 $(call stamp,dms_tile,final,$(tile_final_hash)): $(call stamp,dms_tile,eco,$(tile_eco_hash))
