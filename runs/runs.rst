@@ -329,3 +329,21 @@ record in this folder.
      - 0
      - 1 after the reroute round
      - n/a
+   * - stitched tile 8 (tile_route_8)
+     - dms_tile
+     - route stage's second step on tile 7's database: the router's last marker read again in a new session, extraction
+     - -32.8
+     - -140.8
+     - -5.6
+     - 0
+     - 0 around the router's 1 marker (new session)
+     - n/a
+   * - top route stage on try K (top_route_3)
+     - dms_top
+     - global route, repair_design; stopped in setup repair
+     - -417.5 (-261.3 after repair_design)
+     - -341,257.4
+     - -76.8
+     - 0
+     - not routed
+     - n/a

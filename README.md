@@ -9,10 +9,12 @@ read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 ![dms_top placed (top_place_5, run 12): tiles in lane groups, SRAM columns, lane logic in 24 um strips and the tile channels, the north-east keep-out](runs/dms_top_place.png)
 
 The design is **not signed off**. The tile has been taken through the clock tree, routing, GDS and
-a whole `signoff run` once (unstitched trial, 24 checks passing, slack missed by 10 ps); the stitched
-tile meets timing after global route and repair, but its detailed route was left with one M2 short
-(tile_route_2). The top is placed within its placement target (-25.0 ps, top_place_5); its clock
-tree on the final tile views, routing and GDS have not run.
+a whole `signoff run` once (unstitched trial, 24 checks passing, slack missed by 10 ps). The
+stitched tile is routed: its route stage ends on a check of the router's last marker in a new
+session and extracts at -32.8 ps setup and -5.6 ps hold (tile_route_8); its ECO, GDS and sign-off
+run are open. The top is placed within its placement target (-25.0 ps, top_place_5); its clock
+tree has run (try K), and its route stage's global route loses about 120 ps more to detours than
+the placement estimate showed (top_route_3); routing and GDS have not run to their end.
 
 ## Targets and measured results
 
@@ -21,9 +23,9 @@ figure names the run in `runs/` that made it.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, tile | 1.0 GHz at SS | stitched tile after global route and repair: 0.0 ps setup, +5.4 ps hold (detailed route not converged: one net next to two clock root nets); trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_3, tile_route_1 | a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K) | 4f47fb0, 8432fca, 1a5c3b4 |
-| hold at FF | 8 ps uncertainty, no violation | tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open); -191.3 ps on 10,456 endpoints in try I before hold repair, -110.4 ps after the stage; try K -86.2 ps, TNS -17.2 ns after the stage with 22,524 hold buffers (open) | tile_route_1, top_cts_4, top_cts_6, top_route_2 | 76104de, 4f47fb0, 8432fca, 1a5c3b4 |
+| core clock, tile | 1.0 GHz at SS | stitched tile routed and extracted: -32.8 ps setup (TNS -140.8 ps), -5.6 ps hold (tile_route_8, open until its ECO stage); after global route and repair 0.0 ps, +5.4 ps; trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_8, tile_route_3, tile_route_1 | 9d8e307, a51873f, 76104de |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; its route stage: -417.5 ps at global route, -261.3 ps after repair_design (2,756 endpoints), stopped (detours at the global route); routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K), top_route_3 | 4f47fb0, 8432fca, 1a5c3b4 |
+| hold at FF | 8 ps uncertainty, no violation | stitched tile -5.6 ps extracted, on scan inputs (tile_route_8, open); tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open); -191.3 ps on 10,456 endpoints in try I before hold repair, -110.4 ps after the stage; try K -86.2 ps, TNS -17.2 ns after the stage with 22,524 hold buffers (open) | tile_route_8, tile_route_1, top_cts_4, top_cts_6, top_route_2 | 9d8e307, 76104de, 4f47fb0, 8432fca, 1a5c3b4 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.4% placed | tile_route_2, top_cts_4 (placement 14) | a1033fd, 4f47fb0 |
@@ -104,28 +106,32 @@ resets), flat timing across the hierarchy with every tile copy (`scripts/flat_ti
 at -360.7 ps; not yet run on routed databases), the targets that signoff does not measure
 (`scripts/check_targets.tcl`: SLVT share, tile utilization, tile channels, keep-out, register
 slots, signal layers; `make check-targets-bad` moves a slot register of the routed tile, and
-has not run yet, since the stitched tile has no final database) and the floorplan and scan
-check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-bad`).
+has not run yet, since the stitched tile has no final database), the floorplan and scan
+check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-bad`), and the
+route stage's second step (`flow/route_check.tcl`, a flow step rather than a sign-off check: the
+router's last markers looked for again in a new session, open nets, placement; `make
+route-check-bad` puts a cell onto another in the routed tile, and the step refused it).
 
 ## Open items
 
 Every check that a whole `signoff run` still fails is listed, with its reason, in `signoff/pending`.
 In short:
 
-- The stitched tile has no GDS or sign-off run yet. Capped at 12 iterations, its detailed route
-  reached 1 violation after iteration 12 (a short on M2 between a signal net and a clock root net)
-  in 4 hours 3 minutes at 11 threads, and its reroute round of the two nets left the same short,
-  so the stage stopped without a routed database (tile_route_6). Read on the saved database, the
-  marker's box holds neither named net's wire but a third net's M2 wire over pin A of the XOR
-  cell that all three meet (tile_route_7). A reroute round now also moves each cell with a pin
-  at a marker to the nearest free sites and routes its nets again (`flow/reroute.tcl`); on this
-  marker it moves that cell by 4.05 um. Two rounds started from the saved database instead of
-  the stage's own session stopped on a pin without an access point (DRT-1231), so the change
-  ran in a whole route stage (about 5 h 45 min at 11 threads): the round moved that cell by
-  4.05 um and routed its four nets again, and the same short between the same two nets came back
-  in the same M2 box (tile_route_7), so the cell was not the cause and the stage again stopped
-  without a routed database. The trial tile's sign-off misses (10.0 ps setup, 1.1 ps hold) are what
-  the ECO stage is for; on the trial database it closed setup in the flow's own timing.
+- The stitched tile has no GDS or sign-off run yet. Its detailed route reaches 1 violation after
+  iteration 12, a short on M2 between a signal net and a clock root net, and a reroute round that
+  moves the cell at the marker 4.05 um and routes its four nets again leaves the router reporting
+  the same short in the same box (tile_route_6, tile_route_7). Read on the database after the
+  round, no cell and no shape of the named signal net lie in that box: the router reports the
+  short against the moved pin's old place, and its own rule check (`check_drc`) in a new session
+  finds nothing in a 12 x 12 um box around it (tile_route_8). The route stage now ends with that check on the
+  router's last markers (`flow/route_check.tcl`) and extracts: -32.8 ps setup (TNS -140.8 ps) at
+  SS, -5.6 ps hold (TNS -12.9 ps) at FF, on scan inputs. Over the whole die the same check in a new
+  session reads 441 small spacing, end-of-line and width markers that the router's count did not
+  hold; which of them the kit's deck finds on the GDS is not known until sign-off's drc runs. The
+  ECO stage closed setup by threshold swaps (120 cells); hold needs 170 new buffers, whose
+  incremental detailed route stopped on a pin without an access point (DRT-1231) on a net it had
+  not touched, as two earlier routes from a saved database had; the stage now takes that net's wire
+  off and routes again (tile_route_8).
 - The top (top_cts_4 to top_cts_6): placement 14, with the scan ports' registers fixed at their
   pins, meets the placement bound at -41.6 ps. In clock tree try H the tree builder's
   register tree spread over -47.5 to +173.0 ps around the mean at SS: with obstruction awareness
