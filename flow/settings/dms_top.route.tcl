@@ -21,6 +21,28 @@ if {[info commands top_estimate_parasitics] eq {}} {
     }
   }
 }
+# The global router takes the nets' resistance and the worst 10% of nets
+# by slack into its layer assignment. Without it, the route stage on clock
+# tree try K read -417.5 ps at global route: a few thousand nets pushed
+# around local congestion onto M2 and M3, the most resistive layers (the
+# worst, 378 um of guide on M2 to M7 for pins 187 um apart). In a scratch
+# probe on the same database the same global route with these arguments
+# read -28.9 ps (TNS -2.5 ns) against -466.9 ps (TNS -410.0 ns) without,
+# and -critical_nets_percentage alone changed nothing (runs/top_route_3.rst).
+# The probe had the placement estimate in place when it routed, so a full
+# global route here starts from one.
+if {[info commands top_resistance_global_route] eq {}} {
+  rename global_route top_resistance_global_route
+  proc global_route {args} {
+    if {"-start_incremental" ni $args} {
+      if {"-end_incremental" ni $args} {
+        estimate_parasitics -placement
+      }
+      lappend args -resistance_aware -critical_nets_percentage 10
+    }
+    uplevel 1 [list top_resistance_global_route {*}$args]
+  }
+}
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.2 M6 0.1 M7 0.1}
 # Iterations of the detailed router, then rounds that route again only the
 # nets of the markers left (route.tcl). The tile of 6049238 reached one
