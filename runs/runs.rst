@@ -347,3 +347,12 @@ record in this folder.
      - 0
      - not routed
      - n/a
+   * - stitched tile ECO (tile_route_8)
+     - dms_tile
+     - ECO: swaps (setup 0.0 ps), 170 hold buffers, incremental detailed route; attempts 1 and 2 stopped on DRT-1231, attempt 3 stuck at 1,203 violations from iteration 4 to 12; stopped in its reroute round
+     - 0.0 (after swaps)
+     - 0
+     - -5.6 (before the new buffers' route)
+     - 0
+     - 1,203
+     - n/a

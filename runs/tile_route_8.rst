@@ -94,3 +94,53 @@ A mistake on the way: ``make route-check-bad`` depends on ``tile-route``, whose 
 ``route_check.tcl`` had made stale, so it started the whole route stage again; it was stopped in its
 detailed route after about 20 minutes (its global route and repair repeated back end 7's figures),
 and the stage's outputs were put back from the second step's copy.
+
+ECO stage
+---------
+
+``make tile-eco FLOW_THREADS=8`` on the route stage's database and SPEF::
+
+  routed: setup WNS -32.8 ps, TNS -140.8 ps at SS, hold worst slack -5.6 ps, TNS -12.9 ps at FF
+  setup round 1, 120 cells faster: setup WNS 0.0 ps, TNS 0.0 ps at SS, hold worst slack -5.6 ps, TNS -12.9 ps at FF
+  hold round 1, 5 cells slower: setup WNS 0.0 ps, TNS 0.0 ps at SS, hold worst slack -5.6 ps, TNS -12.9 ps at FF
+  hold round 2, 0 cells slower: setup WNS 0.0 ps, TNS 0.0 ps at SS, hold worst slack -5.6 ps, TNS -12.9 ps at FF
+  repair with new cells: 1418 cells added or changed, 500 nets routed again
+
+The hold misses are scan inputs (``SI``) behind BUFx2 hold buffers that are already of the slowest
+flavour, so swaps cannot mend them; hold repair to the stage's 5 ps target found 257 endpoints and
+inserted 170 buffers (+0.3% area), and 252 cells were legalized (at most 6.8 um). The figure of
+1,418 cells counts the 1,166 tap cells too, which were LOCKED before the repair and so fall outside
+the list of unchanged placed cells; the stage's legalization and routing do not touch them, but the
+figure overstates the change.
+
+The incremental detailed route then ran over the whole tile (18 minutes an iteration at 8
+threads) and stopped in its iteration 2::
+
+  [ERROR DRT-1231] Pin u_results.g_entry\[10\].g_corner\[0\].position_q_reg\[0\]/SE does not have access point
+
+the same pin on which both routes from a saved database of back end 7 had stopped, in the same
+iteration, on a net that the repair had not touched. With 558595d the stage takes the wire off the
+net on such a pin and routes again (at most three attempts)::
+
+  detailed route attempt 1 stopped: no access point for u_results.g_entry\[10\].g_corner\[0\].position_q_reg\[0\]/SE; its net net3007 loses its wire
+  detailed route attempt 2 stopped: no access point for base_s04_q_reg\[22\]/SI; its net u_span_u.g_pair\[1\].u_subtract.b\[2\] loses its wire
+
+Each attempt stopped in its iteration 2, on another scan pin (``SE``, ``SI``: the M2 pins of
+SDFHx1), and started from more violations (1,045, 1,680, 2,277 after iteration 0). So taking one
+net's wire off does not cure it here: the router, reading a routed tile in a new session, finds no
+access point for some scan pins that it routed in the stage's own session.
+
+Attempt 3 went through its iterations: 2,277, 1,823, 1,797, 1,244, then 1,203 violations from
+iteration 4 to iteration 12 without change (1,098 metal spacing and 79 shorts, 486 on M1 and 690
+on M2). The reroute round then started to move the cells at its 1,203 markers (552 moves, clock
+tree buffers among them, up to 4.75 um; two cells found no free site), which the round was written
+for a handful of markers, not for this. The stage was stopped there; it has no stamp, and
+``build/dms_tile/eco/dms_tile.drc.odb`` holds the state before the round.
+
+So an ECO with new cells on the stitched tile does not converge this way: the router, on the
+routed tile read in a new session, loses access to some scan pins, and after the hold buffers'
+legalization (252 cells moved, up to 6.8 um) it is left with M1/M2 spacing markers that its later
+iterations do not touch. Still to try: ``detailed_route -no_pin_access`` in the ECO, which takes
+the access points that the route stage saved in the database; a hold repair in the route stage
+itself with more margin (its global-route figure was +5.4 ps, extracted -5.6 ps), at the cost of a
+whole route stage; and a cap on the reroute round's cell moves.

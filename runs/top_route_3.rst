@@ -54,3 +54,62 @@ M5, 640 on M6 and 640 on M7.
 So at the stage's global route a few thousand nets are pushed around local congestion at the
 SRAM pin edges and in the channels, and the critical ones among them land on M2 and M3, the most
 resistive layers; the placement estimate, which knows no layer and no detour, saw none of it.
+
+Global route probes
+-------------------
+
+Scratch sessions on try K's database, 3 threads each, the stage's layer adjustments, then
+``repair_design`` as in the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - global route arguments besides ``-allow_congestion``
+     - extra iterations
+     - setup at global route
+     - after repair_design
+   * - plain (above)
+     - none
+     - 28
+     - -466.9 ps, TNS -410,041.0 ps
+     - not run
+   * - A
+     - ``-critical_nets_percentage 10``
+     - 28
+     - -466.9 ps, TNS -410,041.0 ps, the same to the last digit
+     - stopped, since it repeats the plain probe
+   * - B
+     - ``-critical_nets_percentage 10 -resistance_aware``
+     - 28 (1 h 26 min 35 s)
+     - -28.9 ps, TNS -2,507.4 ps; hold -68.9 ps, TNS -6,351.4 ps
+     - stopped at ``repair_design`` on ``[ERROR EST-0104] inconsistent parasitics state``
+
+Probe B used the same layers in sum as the plain probe (21.7% of the derated capacity against
+22.1%; 3,131,794 um of wire, 1,495,692 vias), so the gain is in which nets go where: the global
+router's layer assignment takes the nets' resistance and the critical nets into account. The clock
+tree's buffers read faster too (``clkbuf_1_1_0_clk_regs`` 33.1 ps against 39.3 ps on the launch
+side), since the clock nets are routed on the same terms. The worst path is now inside lane 0's
+cache (``lane[0].u_cache.u_replay.hold_q_reg[9]`` to ``slot_tag_q_reg[14][17]``, -28.9 ps), with
+slew misses on its way (118 ps after a BUFx2 with 25.0 fF) that ``repair_design`` is there for.
+
+Probe B's ``repair_design``, right after ``global_route -start_incremental``, stopped on
+``[ERROR EST-0104] inconsistent parasitics state``: the resizer refuses to start while parasitics
+are marked invalid (read in OpenROAD's estimator source). The route stage without the new arguments
+never met it. The same sequence on the tile's clock tree database (global route with both
+arguments, 2 threads, scratch) passed ``repair_design`` both plainly and with
+``estimate_parasitics -global_routing`` after ``-start_incremental``, so the tile does not show the
+cause; on the top the fix below has not run yet.
+
+What changed
+------------
+
+``flow/settings/dms_top.route.tcl`` (top only): every global route of the top's route and ECO
+stages carries ``-resistance_aware -critical_nets_percentage 10``, and a full global route starts
+from the placement estimate, as probe B did. In the route stage, ``global_route
+-start_incremental`` is followed by ``estimate_parasitics -global_routing``, against EST-0104;
+the ECO stage keeps the SPEF's parasitics.
+
+``make top-route`` on the first form of these settings (without that estimate) started at 13:26
+and was still in its global route (28 extra iterations at 4 threads) when this record was written;
+it is stopped with the session, so the route stage has no figures on the new settings yet.

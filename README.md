@@ -13,8 +13,9 @@ a whole `signoff run` once (unstitched trial, 24 checks passing, slack missed by
 stitched tile is routed: its route stage ends on a check of the router's last marker in a new
 session and extracts at -32.8 ps setup and -5.6 ps hold (tile_route_8); its ECO, GDS and sign-off
 run are open. The top is placed within its placement target (-25.0 ps, top_place_5); its clock
-tree has run (try K), and its route stage's global route loses about 120 ps more to detours than
-the placement estimate showed (top_route_3); routing and GDS have not run to their end.
+tree has run (try K); its route stage's global route lost about 120 ps more to detours onto M2
+and M3 than the placement estimate showed, and a resistance-aware global route read -28.9 ps in a
+scratch probe (top_route_3); routing and GDS have not run to their end.
 
 ## Targets and measured results
 
@@ -24,7 +25,7 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile routed and extracted: -32.8 ps setup (TNS -140.8 ps), -5.6 ps hold (tile_route_8, open until its ECO stage); after global route and repair 0.0 ps, +5.4 ps; trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_8, tile_route_3, tile_route_1 | 9d8e307, a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; its route stage: -417.5 ps at global route, -261.3 ps after repair_design (2,756 endpoints), stopped (detours at the global route); routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K), top_route_3 | 4f47fb0, 8432fca, 1a5c3b4 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; its route stage: -417.5 ps at global route, -261.3 ps after repair_design (2,756 endpoints), stopped (detours at the global route); a scratch global route with resistance-aware layer assignment: -28.9 ps (now in the top's route settings, not yet run in the stage); routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K), top_route_3 | 4f47fb0, 8432fca, 1a5c3b4 |
 | hold at FF | 8 ps uncertainty, no violation | stitched tile -5.6 ps extracted, on scan inputs (tile_route_8, open); tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open); -191.3 ps on 10,456 endpoints in try I before hold repair, -110.4 ps after the stage; try K -86.2 ps, TNS -17.2 ns after the stage with 22,524 hold buffers (open) | tile_route_8, tile_route_1, top_cts_4, top_cts_6, top_route_2 | 9d8e307, 76104de, 4f47fb0, 8432fca, 1a5c3b4 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
@@ -130,8 +131,10 @@ In short:
   hold; which of them the kit's deck finds on the GDS is not known until sign-off's drc runs. The
   ECO stage closed setup by threshold swaps (120 cells); hold needs 170 new buffers, whose
   incremental detailed route stopped on a pin without an access point (DRT-1231) on a net it had
-  not touched, as two earlier routes from a saved database had; the stage now takes that net's wire
-  off and routes again (tile_route_8).
+  not touched, as two earlier routes from a saved database had. The stage now takes that net's
+  wire off and routes again; the second attempt stopped on another scan pin, and the third stayed
+  at 1,203 violations (M1/M2 spacing) from its iteration 4 to 12, so the ECO with new cells does not
+  converge yet and was stopped (tile_route_8).
 - The top (top_cts_4 to top_cts_6): placement 14, with the scan ports' registers fixed at their
   pins, meets the placement bound at -41.6 ps. In clock tree try H the tree builder's
   register tree spread over -47.5 to +173.0 ps around the mean at SS: with obstruction awareness
@@ -163,8 +166,14 @@ In short:
   them again once its clock steps are done, its route stage after each estimate, and the ECO
   stage after the parasitics (`flow/block_clocks.tcl`, `flow/settings/dms_top.route.tcl`,
   `flow/eco.tcl`). Clock tree try K on those scripts finished at setup -141.5 ps (TNS -24.0 ns)
-  and hold -86.2 ps (TNS -17.2 ns at FF) with 22,524 hold buffers; its route stage has not run
-  (top_route_2). Registers on port paths: 182 were 20 to 128.3 ps late
+  and hold -86.2 ps (TNS -17.2 ns at FF) with 22,524 hold buffers (top_route_2). Its route stage
+  read -417.5 ps at global route and -261.3 ps after repair_design and was stopped in setup
+  repair: a few thousand nets were pushed around local congestion at the SRAM pin edges and in the
+  channels onto M2 and M3 (the worst, 378 um of guide for pins 187 um apart). A global route with
+  `-resistance_aware -critical_nets_percentage 10` read -28.9 ps in a scratch probe, whose
+  `repair_design` then stopped on EST-0104 (inconsistent parasitics state); the top's route
+  settings now carry both arguments and estimate the parasitics again when the incremental window
+  opens, which has not yet run at the top (top_route_3). Registers on port paths: 182 were 20 to 128.3 ps late
   against the mean in try H, and 154 (up to 84.1 ps) in the scratch replay without obstruction
   awareness.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
