@@ -112,4 +112,4 @@ the ECO stage keeps the SPEF's parasitics.
 
 ``make top-route`` on the first form of these settings (without that estimate) started at 13:26
 and was still in its global route (28 extra iterations at 4 threads) when this record was written;
-it is stopped with the session, so the route stage has no figures on the new settings yet.
+it was stopped there, so the route stage has no figures on the new settings yet.
