@@ -48,6 +48,12 @@ set eco_paths 500
 set eco_setup_target 2
 set eco_hold_target 5
 set eco_hold_guard 8
+# The repair with new cells aims at less hold slack than the swaps: each hold
+# buffer it adds is legalized among routed cells and its nets are routed
+# again, and at 5 ps the stitched tile's repair took 257 endpoints and 170
+# buffers, where 8 endpoints missed and 15 had less than 1 ps (tile back ends
+# 8 and 9).
+set eco_hold_repair_margin 1
 set eco_setup_guard 15
 
 set figures [open $out/$stage.txt w]
@@ -239,11 +245,10 @@ proc eco_detailed_route {report} {
 set setup_worst [sta::worst_slack -max -scene ss]
 set hold_worst [sta::worst_slack -min -scene ff]
 if {$setup_worst < 0 || $hold_worst < 0} {
+  # master and placement status of every cell before the repair
   set before {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set before [$inst getName] [[$inst getMaster] getName]
-    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -254,7 +259,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   }
   if {[sta::worst_slack -min -scene ff] < 0} {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
+    repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent 5
     set_case_analysis 0 [get_ports scan_en]
   }
   # the cells that repair added or changed; the rest are locked while these
@@ -262,11 +267,12 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   set locked {}
   set changed {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     } else {
       lappend changed $inst
     }
@@ -288,6 +294,18 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   figure "repair with new cells: [llength $changed] cells added or changed, [llength $nets] nets routed again"
   destroy_wires $nets
   global_route -end_incremental
+  # The clock tree's nets with a non-default rule lose it before the detailed
+  # route. Read again from the database, their routes gave 541 metal spacing
+  # markers on M1 and M2 (against the supply rails) in a detailed route that
+  # changed nothing, and none once the rule was cleared (scratch sessions on
+  # the routed stitched tile, tile back end 9); the ECO of tile back end 8
+  # stayed at 1,203 markers, most of them on those nets. Their wires keep the
+  # rule's width and spacing where the router does not touch them.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   set violations [eco_detailed_route $out/eco_drc.rpt]
   if {$violations > 0} {
     write_db $out/$design.drc.odb
