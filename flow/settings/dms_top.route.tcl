@@ -30,28 +30,25 @@ if {[info commands top_estimate_parasitics] eq {}} {
 # read -28.9 ps (TNS -2.5 ns) against -466.9 ps (TNS -410.0 ns) without,
 # and -critical_nets_percentage alone changed nothing (runs/top_route_3.rst).
 # The probe had the placement estimate in place when it routed, so a full
-# global route here starts from one. In the probe, repair_design right after
-# global_route -start_incremental then stopped on EST-0104 (inconsistent
-# parasitics state: the resizer refuses to start while parasitics are
-# marked invalid), which the route stage without these arguments never
-# met; so in the route stage the parasitics are estimated again from the
-# global route once the incremental window is open (the ECO stage keeps the
-# SPEF's). On the tile the same sequence passed with and without that
-# estimate (runs/top_route_3.rst).
+# global route here starts from one. The parasitics estimator, once it has
+# estimated, marks the nets of any cell whose master changes as invalid, and
+# only an incremental update clears that mark; the resizer refuses to start
+# while any net is so marked (EST-0104, inconsistent parasitics state). The
+# tiles' master swap for global routing (top_tile_masters.tcl) came after
+# that first estimate, so repair_design stopped on EST-0104 in the probe and
+# again in the route stage, even with the parasitics estimated again from the
+# global route (runs/top_route_3.rst, runs/top_route_4.rst). The swap now
+# comes before the first estimate.
 if {[info commands top_resistance_global_route] eq {}} {
   rename global_route top_resistance_global_route
   proc global_route {args} {
-    if {"-start_incremental" in $args} {
-      uplevel 1 [list top_resistance_global_route {*}$args]
-      if {$::stage eq "route"} {
-        estimate_parasitics -global_routing
-      }
-      return
-    }
-    if {"-end_incremental" ni $args} {
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+      tile_gr_swap
       estimate_parasitics -placement
     }
-    lappend args -resistance_aware -critical_nets_percentage 10
+    if {"-start_incremental" ni $args} {
+      lappend args -resistance_aware -critical_nets_percentage 10
+    }
     uplevel 1 [list top_resistance_global_route {*}$args]
   }
 }
