@@ -54,6 +54,8 @@ set eco_hold_guard 8
 # buffers, where 8 endpoints missed and 15 had less than 1 ps (tile back ends
 # 8 and 9).
 set eco_hold_repair_margin 1
+# slew margin of the ECO's design repair, in percent of the limit
+set eco_slew_margin 10
 set eco_setup_guard 15
 
 set figures [open $out/$stage.txt w]
@@ -146,61 +148,65 @@ proc swap {name inst master reason} {
   incr ::swaps
 }
 
-# Setup: each round takes the failing paths at SS and moves every cell on
-# them one flavour faster, unless the cell's own hold slack at FF is within
-# the margin.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  # The paths are read in full before any swap, since a swap frees them.
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_setup_target] {
-    dict for {name entry} [path_cells $path_end] {
-      dict set candidates $name $entry
+# Rounds of swaps: setup, then hold. PASS labels the figures.
+proc swap_rounds {pass} {
+  global eco_rounds eco_paths eco_setup_target eco_hold_target eco_hold_guard eco_setup_guard
+  # Setup: each round takes the failing paths at SS and moves every cell on
+  # them one flavour faster, unless the cell's own hold slack at FF is within
+  # the margin.
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    # The paths are read in full before any swap, since a swap frees them.
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_setup_target] {
+      dict for {name entry} [path_cells $path_end] {
+        dict set candidates $name $entry
+      }
     }
-  }
-  if {![dict size $candidates]} break
-  set moved 0
-  dict for {name entry} $candidates {
-    lassign $entry pin inst
-    if {[on_clock_net $inst]} continue
-    set master [swapped_master [[$inst getMaster] getName] 1]
-    if {$master eq ""} continue
-    set hold_slack [get_property [get_pins $pin] slack_min]
-    if {$hold_slack ne "" && $hold_slack < $eco_hold_guard} continue
-    swap $name $inst $master setup
-    incr moved
-  }
-  read_parasitics
-  timing_figures "setup round $round, $moved cells faster"
-  if {!$moved} break
-}
-
-# Hold: each round takes the failing paths at FF and moves cells on them one
-# flavour slower, where the cell's setup slack at SS has room for it.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_hold_target] {
-    lappend candidates [path_cells $path_end]
-  }
-  if {![llength $candidates]} break
-  set moved 0
-  foreach cells $candidates {
-    dict for {name entry} $cells {
+    if {![dict size $candidates]} break
+    set moved 0
+    dict for {name entry} $candidates {
       lassign $entry pin inst
       if {[on_clock_net $inst]} continue
-      set master [swapped_master [[$inst getMaster] getName] -1]
+      set master [swapped_master [[$inst getMaster] getName] 1]
       if {$master eq ""} continue
-      set setup_slack [get_property [get_pins $pin] slack_max]
-      if {$setup_slack eq "" || $setup_slack < $eco_setup_guard} continue
-      swap $name $inst $master hold
+      set hold_slack [get_property [get_pins $pin] slack_min]
+      if {$hold_slack ne "" && $hold_slack < $eco_hold_guard} continue
+      swap $name $inst $master setup
       incr moved
-      break
     }
+    read_parasitics
+    timing_figures "${pass}setup round $round, $moved cells faster"
+    if {!$moved} break
   }
-  read_parasitics
-  timing_figures "hold round $round, $moved cells slower"
-  if {!$moved} break
+
+  # Hold: each round takes the failing paths at FF and moves cells on them one
+  # flavour slower, where the cell's setup slack at SS has room for it.
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_hold_target] {
+      lappend candidates [path_cells $path_end]
+    }
+    if {![llength $candidates]} break
+    set moved 0
+    foreach cells $candidates {
+      dict for {name entry} $cells {
+        lassign $entry pin inst
+        if {[on_clock_net $inst]} continue
+        set master [swapped_master [[$inst getMaster] getName] -1]
+        if {$master eq ""} continue
+        set setup_slack [get_property [get_pins $pin] slack_max]
+        if {$setup_slack eq "" || $setup_slack < $eco_setup_guard} continue
+        swap $name $inst $master hold
+        incr moved
+        break
+      }
+    }
+    read_parasitics
+    timing_figures "${pass}hold round $round, $moved cells slower"
+    if {!$moved} break
+  }
 }
-close $log
+swap_rounds ""
 
 # The detailed router, on a routed database, can stop on a pin for which it
 # finds no access point (DRT-1231), on a net that the repair did not touch:
@@ -241,10 +247,13 @@ proc eco_detailed_route {report} {
   }
 }
 
-# repair with new cells, where the swaps left misses
+# repair with new cells, where the swaps left misses or a pin's slew is over
+# its limit at either corner on the extracted parasitics
 set setup_worst [sta::worst_slack -max -scene ss]
 set hold_worst [sta::worst_slack -min -scene ff]
-if {$setup_worst < 0 || $hold_worst < 0} {
+set slew_violations [sta::max_slew_violation_count]
+figure "pins over their slew limit: $slew_violations"
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0} {
   # master and placement status of every cell before the repair
   set before {}
   foreach inst [$block getInsts] {
@@ -254,7 +263,13 @@ if {$setup_worst < 0 || $hold_worst < 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  if {$setup_worst < 0} {
+  # Sign-off read up to 0.341 ns at FF against the kit's 0.32 ns on the
+  # stitched tile's loads of a BUFx10 with 79 pins, 0.319 ns at SS; the route
+  # stage's repair saw them on global-route parasitics only (tile back end 9).
+  if {$slew_violations > 0} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  if {[sta::worst_slack -max -scene ss] < 0} {
     repair_timing -setup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
   }
   if {[sta::worst_slack -min -scene ff] < 0} {
@@ -311,14 +326,24 @@ if {$setup_worst < 0 || $hold_worst < 0} {
     write_db $out/$design.drc.odb
     error "the ECO's detailed route leaves $violations violations, see $out/eco_drc.rpt"
   }
+  # Extraction drops the router's patches from the database it runs on
+  # (route.tcl), and the stage writes its database after the swaps below, so
+  # the routed database is extracted in a session of its own
+  # (flow/extract.tcl). Sign-off of tile back end 9's first ECO, whose
+  # database was written after extraction, read 15,719 M2 minimum-area
+  # markers and noted that no wire had a patch.
   write_db $out/$design.routed.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $out/$design.spef
-  write_spef $spef
+  exec env EXTRACT_DB=$out/$design.routed.odb EXTRACT_SPEF=$spef openroad -exit -no_init flow/extract.tcl \
+    > $out/extract.log 2>@1
   read_parasitics
   timing_figures "after repair with new cells, extracted"
+  # The new cells' nets were repaired on global-route parasitics; swaps
+  # again on the extracted ones (tile back end 9's second ECO ended at
+  # -0.4 ps of setup after its design repair).
+  swap_rounds "extracted, "
 }
+close $log
 
 lassign [slvt_count] slvt cells
 figure [format "eco: %d swaps, SLVT %d of %d cells, %.1f%%" $swaps $slvt $cells [expr {100.0 * $slvt / $cells}]]

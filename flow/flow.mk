@@ -43,7 +43,7 @@ tile_pdn_hash := $(call hash,$(tile_floorplan_hash),$(common_tcl) flow/pdn.tcl)
 tile_place_hash := $(call hash,$(tile_pdn_hash),$(common_tcl) flow/place.tcl flow/scan_stitch.tcl constraints/dms_tile.func.sdc)
 tile_cts_hash := $(call hash,$(tile_place_hash),$(common_tcl) flow/cts.tcl constraints/dms_tile.func.sdc)
 tile_route_hash := $(call hash,$(tile_cts_hash),$(common_tcl) flow/route.tcl flow/route_check.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl)
-tile_eco_hash := $(call hash,$(tile_route_hash),$(common_tcl) flow/eco.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl constraints/dms_tile.func.sdc)
+tile_eco_hash := $(call hash,$(tile_route_hash),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl constraints/dms_tile.func.sdc)
 tile_final_hash := $(call hash,$(tile_eco_hash),$(common_tcl) flow/final.tcl flow/settings/dms_tile.route.tcl scripts/write_gds.py)
 # The tile's views for the top. The hand-off views in build/dms_tile/views
 # come from the final database (TILE_VIEWS=place takes the placed one, for the
@@ -120,7 +120,7 @@ TOP_GATE_SPLIT_SPAN ?= 60
 TOP_GATE_SPLIT_GROUP ?= 16
 top_cts_hash := $(call hash,$(top_place_hash) $(tile_views_early_hash) $(TOP_GATE_SPLIT_SPAN) $(TOP_GATE_SPLIT_GROUP),$(common_tcl) flow/cts.tcl flow/split_clock_gates.tcl flow/balance_clock_gates.tcl flow/block_clocks.tcl flow/port_clocks.tcl constraints/dms_top.func.sdc)
 top_route_hash := $(call hash,$(top_cts_hash),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl)
-top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash),$(common_tcl) flow/eco.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl constraints/dms_top.func.sdc)
+top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl constraints/dms_top.func.sdc)
 top_final_hash := $(call hash,$(top_eco_hash) $(tile_final_hash),$(common_tcl) flow/final.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl scripts/write_gds.py)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final
