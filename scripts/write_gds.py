@@ -26,8 +26,113 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = arguments.lef
 options.lefdef_config.read_lef_with_def = False
 
+
+
+def layer_half_widths(lef_path, units):
+    """Half the default width of each routing layer of the technology LEF, in DEF units."""
+    with open(lef_path) as source:
+        text = source.read()
+    widths = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.MULTILINE | re.DOTALL):
+        if re.search(r"^\s*TYPE ROUTING\s*;", body, re.MULTILINE):
+            width = re.search(r"^\s*WIDTH ([0-9.]+)\s*;", body, re.MULTILINE)
+            if width:
+                widths[name] = float(width.group(1)) * units / 2
+    return widths
+
+
+def drop_short_end_segments(text, half_widths):
+    """The DEF with the last point of a signal wire removed where that point has
+    no extension and lies less than half the layer's width from the point
+    before it on the same layer, where that point before has the default
+    extension.
+
+    The detailed router ends some wires with such a stub (3 nm on M2, after a
+    via). Read segment by segment, as the database holds them, the segment
+    before the stub already covers it with its default extension; the DEF
+    reader instead joins the two into one path that ends at the stub with no
+    extension, and so loses the last few nanometres of the segment before it
+    (seven places on the stitched tile, missing from the GDS against the
+    database). Without the stub the wire's shape is the database's."""
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        return text, 0
+    removed = []
+    layer = None
+    in_route = False
+    expect_layer = False
+    last = None
+    last_is_point = False
+    last_extended = False
+    skip_rect = False
+    virtual = False
+    tokens = list(re.finditer(r"\([^)]*\)|\S+", text[start:end]))
+    for index, match in enumerate(tokens):
+        token = match.group(0)
+        if token in ("ROUTED", "FIXED", "COVER", "NEW"):
+            in_route, expect_layer, last, last_is_point = True, True, None, False
+            continue
+        if expect_layer:
+            layer, expect_layer = token, False
+            continue
+        if token in (";", "+", "-"):
+            in_route = False
+            continue
+        if not in_route:
+            continue
+        if skip_rect:
+            # a patch: a rectangle relative to the point before it, which
+            # changes neither the point nor the layer
+            if not token.startswith("(") or len(token[1:-1].split()) != 4:
+                sys.exit(f"RECT without its four values in the DEF: {token}")
+            skip_rect = False
+            continue
+        if token == "RECT":
+            skip_rect = True
+            continue
+        if token == "VIRTUAL":
+            virtual = True
+            continue
+        if token.startswith("("):
+            values = token[1:-1].split()
+            if len(values) not in (2, 3) or last is None and "*" in values[:2]:
+                sys.exit(f"routing point not read in the DEF: {token}")
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            following = tokens[index + 1].group(0) if index + 1 < len(tokens) else ";"
+            if (len(values) == 3 and values[2] == "0" and last_is_point and last_extended
+                    and following in (";", "NEW", "+")
+                    and abs(x - last[0]) + abs(y - last[1]) < half_widths.get(layer, 0)):
+                removed.append((start + match.start(), start + match.end()))
+                continue
+            last, last_is_point, last_extended = (x, y), not virtual, len(values) == 2
+            virtual = False
+            continue
+        via = re.fullmatch(r"VIA(\d)(\d)", token)
+        if via is None:
+            sys.exit(f"routing token not read in the DEF: {token}")
+        lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+        layer = upper if layer == lower else lower
+        last_is_point = False
+    for begin, finish in reversed(removed):
+        text = text[:begin] + text[finish:]
+    return text, len(removed)
+
+
+with open(arguments.def_path) as source:
+    def_text = source.read()
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.MULTILINE)
+if units is None:
+    sys.exit(f"{arguments.def_path} has no UNITS line")
+def_text, dropped = drop_short_end_segments(def_text, layer_half_widths(arguments.lef[0], int(units.group(1))))
+print(f"short end segments dropped: {dropped}")
+cleaned_def = arguments.out + ".def"
+with open(cleaned_def, "w") as sink:
+    sink.write(def_text)
+
 layout = db.Layout()
-layout.read(arguments.def_path, options)
+layout.read(cleaned_def, options)
 top = layout.cell(arguments.top)
 if top is None:
     sys.exit(f"{arguments.def_path} has no cell {arguments.top}")
