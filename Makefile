@@ -76,12 +76,13 @@ flat-timing-bad: top-place tile-place
 	fi
 
 # The target check must refuse a routed tile whose first slot register was
-# moved 5.4 um off its slot.
+# moved 5.4 um off its slot (slot registers are FIRM, so it is unfixed first).
 check-targets-bad: tile-final
 	mkdir -p build/targets/bad
 	printf '%s\n' 'read_db build/dms_tile/final/dms_tile.odb' \
 	  'set inst [[ord::get_db_block] findInst [lindex [split [exec head -n 1 build/dms_tile/floorplan/slots.txt]] 0]]' \
 	  'lassign [$$inst getLocation] x y' \
+	  '$$inst setPlacementStatus PLACED' \
 	  '$$inst setLocation [expr {$$x + 5400}] $$y' \
 	  'write_db build/targets/bad/dms_tile.odb' > build/targets/bad/make_bad.tcl
 	$(OPENROAD) build/targets/bad/make_bad.tcl > build/targets/bad/make_bad.log 2>&1
@@ -213,3 +214,8 @@ pictures:
 	done
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_tile.def runs/dms_tile_place.png 1200 $(PICTURE_LEFS)
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dms_top.def runs/dms_top_place.png 1000 $(PICTURE_LEFS) $(abspath build/dms_tile/views/dms_tile.lef)
+
+# the routed and filled tile, from the final stage's DEF
+.PHONY: picture-tile-final
+picture-tile-final: tile-final
+	$(PYTHON_EXE) scripts/layout_picture.py build/dms_tile/final/dms_tile.def runs/dms_tile_final.png 1200 $(PICTURE_LEFS)
