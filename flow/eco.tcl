@@ -54,8 +54,8 @@ set eco_hold_guard 8
 # buffers, where 8 endpoints missed and 15 had less than 1 ps (tile back ends
 # 8 and 9).
 set eco_hold_repair_margin 1
-# slew margin of the ECO's design repair, in percent of the limit
-set eco_slew_margin 10
+# buffer for loads over their slew limit
+set eco_slew_buffer BUFx4_ASAP7_75t_L
 set eco_setup_guard 15
 
 set figures [open $out/$stage.txt w]
@@ -251,8 +251,32 @@ proc eco_detailed_route {report} {
 # its limit at either corner on the extracted parasitics
 set setup_worst [sta::worst_slack -max -scene ss]
 set hold_worst [sta::worst_slack -min -scene ff]
+# load pins over their slew limit, by net: {net {pin ...} ...}
+proc slew_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set loads {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      set pins [get_pins $pin]
+      if {[get_property $pins direction] ne "input"} {
+        error "slew violation on $pin, which is not a load pin"
+      }
+      set net [get_full_name [get_nets -of_objects $pins]]
+      if {![dict exists $loads $net] || [lsearch -exact [dict get $loads $net] $pin] < 0} {
+        dict lappend loads $net $pin
+      }
+    }
+  }
+  return $loads
+}
 set slew_violations [sta::max_slew_violation_count]
-figure "pins over their slew limit: $slew_violations"
+set slew_loads [slew_loads]
+figure "pins over their slew limit: $slew_violations, on [dict size $slew_loads] nets"
+if {$slew_violations > 0 && ![dict size $slew_loads]} {
+  error "$slew_violations slew violations, none read from the report"
+}
 if {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0} {
   # master and placement status of every cell before the repair
   set before {}
@@ -263,11 +287,26 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  # Sign-off read up to 0.341 ns at FF against the kit's 0.32 ns on the
-  # stitched tile's loads of a BUFx10 with 79 pins, 0.319 ns at SS; the route
-  # stage's repair saw them on global-route parasitics only (tile back end 9).
-  if {$slew_violations > 0} {
-    repair_design -slew_margin $eco_slew_margin
+  # Sign-off read up to 0.341 ns at FF against the kit's 0.32 ns on 19 of
+  # the 79 loads of one BUFx10, 0.319 ns at SS. The resizer estimates every
+  # net it looks at again from the global route, on which those loads are
+  # within the limit (repair_design found 5 other nets and left these, tile
+  # back end 9), so the loads over their limit on the extracted parasitics
+  # get a buffer of their own, at their centre, net by net.
+  dict for {net pins} $slew_loads {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    insert_buffer -net $net -load_pins $pins -buffer_cell $eco_slew_buffer \
+      -buffer_name eco_slew -net_name eco_slew_net -location $location
+    figure [format "slew: %d loads of %s behind a new %s at (%.2f, %.2f) um" [llength $pins] $net \
+      $eco_slew_buffer {*}$location]
   }
   if {[sta::worst_slack -max -scene ss] < 0} {
     repair_timing -setup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
@@ -338,6 +377,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0} {
     > $out/extract.log 2>@1
   read_parasitics
   timing_figures "after repair with new cells, extracted"
+  figure "pins over their slew limit, extracted: [sta::max_slew_violation_count]"
   # The new cells' nets were repaired on global-route parasitics; swaps
   # again on the extracted ones (tile back end 9's second ECO ended at
   # -0.4 ps of setup after its design repair).
