@@ -356,3 +356,48 @@ record in this folder.
      - 0
      - 1,203
      - n/a
+   * - stitched tile ECO 1 (tile_route_9)
+     - dms_tile
+     - ECO with the clock tree's non-default rules cleared before the detailed route, hold repair to +1 ps (15 buffers, 30 nets), final, views, sign-off run 1
+     - 0.0 (+2.5 at sign-off)
+     - 0
+     - +1.0
+     - 0
+     - 0 in the router; sign-off: minimum-area and corner markers (no patches), 7 shapes missing from the GDS
+     - 7,174 (cells, sign-off)
+   * - stitched tile ECO 3 (tile_route_9)
+     - dms_tile
+     - ECO with extraction in its own session and swaps after it, GDS writer without the lost stubs, final, views, sign-off run 2
+     - 0.0 (+2.4 at sign-off)
+     - 0
+     - +1.0
+     - 0
+     - 0; sign-off's routing, drc (36 of 112 windows) and lvs pass
+     - 7,175 (cells, sign-off)
+   * - stitched tile ECO 4 (tile_route_9)
+     - dms_tile
+     - ECO with the slew loads behind a buffer of their own (19 loads), final, views, sign-off run 3: every check but the IR drop passes
+     - 0.0 (+2.4 at sign-off)
+     - 0
+     - +1.0
+     - 0
+     - 0; sign-off's routing, drc (36 of 112 windows) and lvs pass
+     - 7,175 (cells, sign-off)
+   * - top route stage on try K, 2 (top_route_4)
+     - dms_top
+     - resistance-aware global route; stopped on EST-0104 at the resizer's start
+     - -28.9
+     - -2,507.4
+     - -68.9
+     - 0
+     - not routed
+     - n/a
+   * - top route stage on try K, 3 (top_route_4)
+     - dms_top
+     - the same with the tile masters swapped before the first estimate: repair_design, setup repair, hold repair running at the record
+     - -28.9 (-44.0 after setup repair, 34 endpoints)
+     - -2,507.4
+     - -68.9 (-95.4 before hold repair, 1,719 endpoints)
+     - 0
+     - not routed
+     - n/a

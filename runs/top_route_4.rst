@@ -48,3 +48,19 @@ What changed
 ``flow/settings/dms_top.route.tcl``: a full global route swaps the tile masters before its
 placement estimate; the estimate after ``-start_incremental`` is taken out again. ``make
 top-route`` started again on it (4 threads); its global route alone takes about 1.5 hours.
+
+The stage on these settings (``make top-route``, 4 threads), read while it ran::
+
+  global route: 0 global cells over capacity
+  global route: setup WNS -28.9 ps, TNS -2507.4 ps at SS, hold worst slack -68.9 ps, TNS -6351.4 ps at FF
+
+- The global route repeats the figures above to the 0.1 ps (28 iterations, 1 h 29 min).
+- ``repair_design`` ran (no EST-0104): 547 slew and 5 capacitance violations, 165 cells resized,
+  503 buffers in 417 nets.
+- Setup repair: 257 endpoints from -28.9 ps; it ended at -44.0 ps on 34 endpoints (endpoint TNS
+  -0.6 ns), 42 buffers inserted, 13 removed, 95 cells resized (89 of them threshold swaps), with
+  ``RSZ-0062`` (unable to repair all setup violations). Its worst grew from -28.9 ps to -50.3 ps
+  in the pass's course: the worst endpoint moved to ``lane[2].u_results.res_pin_q_reg[59]``, the
+  result pin registers of top_route_3's worst path.
+- Hold repair started at -95.4 ps on 1,719 endpoints (worst on a scan input of
+  ``lane[0].u_cache.bank_wdata_q_reg``).

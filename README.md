@@ -8,14 +8,16 @@ read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 
 ![dms_top placed (top_place_5, run 12): tiles in lane groups, SRAM columns, lane logic in 24 um strips and the tile channels, the north-east keep-out](runs/dms_top_place.png)
 
-The design is **not signed off**. The tile has been taken through the clock tree, routing, GDS and
-a whole `signoff run` once (unstitched trial, 24 checks passing, slack missed by 10 ps). The
-stitched tile is routed: its route stage ends on a check of the router's last marker in a new
-session and extracts at -32.8 ps setup and -5.6 ps hold (tile_route_8); its ECO, GDS and sign-off
-run are open. The top is placed within its placement target (-25.0 ps, top_place_5); its clock
-tree has run (try K); its route stage's global route lost about 120 ps more to detours onto M2
-and M3 than the placement estimate showed, and a resistance-aware global route read -28.9 ps in a
-scratch probe (top_route_3); routing and GDS have not run to their end.
+![dms_tile routed and filled (tile_route_9, ECO 4)](runs/dms_tile_final.png)
+
+The design is **not signed off**. The stitched tile has been taken through scan, the clock tree,
+routing, its ECO, fill and GDS, and a whole `signoff run` of it passes every check but the static
+IR drop (3.18% against 1%: the tile is fed only at three rows where the top's M8 straps cross it;
+sign-off run 3 of tile_route_9, `SIGNOFF OPEN`, 25 passed). The
+top is placed within its placement target (-25.0 ps, top_place_5) and its clock tree has run (try
+K); its route stage reaches a global route with no overflow at -28.9 ps with resistance-aware layer
+assignment and is in its repair (top_route_4); the top's detailed route, GDS and sign-off run are
+open.
 
 ## Targets and measured results
 
@@ -24,26 +26,26 @@ figure names the run in `runs/` that made it.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, tile | 1.0 GHz at SS | stitched tile routed and extracted: -32.8 ps setup (TNS -140.8 ps), -5.6 ps hold (tile_route_8, open until its ECO stage); after global route and repair 0.0 ps, +5.4 ps; trial tile at sign-off -10.0 ps, +3.6 ps after the ECO stage's swaps (flow figure, not sign-off) | tile_route_8, tile_route_3, tile_route_1 | 9d8e307, a51873f, 76104de |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; its route stage: -417.5 ps at global route, -261.3 ps after repair_design (2,756 endpoints), stopped (detours at the global route); a scratch global route with resistance-aware layer assignment: -28.9 ps (now in the top's route settings, not yet run in the stage); routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K), top_route_3 | 4f47fb0, 8432fca, 1a5c3b4 |
-| hold at FF | 8 ps uncertainty, no violation | stitched tile -5.6 ps extracted, on scan inputs (tile_route_8, open); tile -1.1 ps at sign-off on 5 input registers (trial, open); top -207.8 ps on 12,240 endpoints after the clock tree, before hold repair (try G, open); -191.3 ps on 10,456 endpoints in try I before hold repair, -110.4 ps after the stage; try K -86.2 ps, TNS -17.2 ns after the stage with 22,524 hold buffers (open) | tile_route_8, tile_route_1, top_cts_4, top_cts_6, top_route_2 | 9d8e307, 76104de, 4f47fb0, 8432fca, 1a5c3b4 |
+| core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +2.4 ps at SS, hold +1.0 ps at FF, both modes, every corner (sign-off run 3 of tile_route_9); extracted after the route stage -32.8 ps and -5.6 ps, closed by the ECO (125 threshold swaps, 15 hold buffers) | tile_route_9, tile_route_8 | e4d312d, 7f79e2b |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; its route stage: -417.5 ps at global route, -261.3 ps after repair_design (2,756 endpoints), stopped (detours at the global route); its route stage with resistance-aware layer assignment: -28.9 ps (TNS -2.5 ns) at global route, -44.0 ps on 34 endpoints after setup repair; detailed routing open | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K), top_route_3, top_route_4 | 4f47fb0, 8432fca, 1a5c3b4, 28e717a |
+| hold at FF | 8 ps uncertainty, no violation | stitched tile +1.0 ps at sign-off (tile_route_9); top -68.9 ps at the route stage's global route, -95.4 ps on 1,719 endpoints after its setup repair, hold repair running (top_route_4); try K -86.2 ps, TNS -17.2 ns after the clock tree stage with 22,524 hold buffers (open) | tile_route_9, top_route_4, top_route_2 | 88c15d4, 28e717a, 1a5c3b4 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
-| SLVT share | at most 25% of cells | tile 7.1% after the clock tree, top 7.4% placed | tile_route_2, top_cts_4 (placement 14) | a1033fd, 4f47fb0 |
-| tile utilization | 58% | 58.0% of the core by synthesized area; 70.7% routed, with taps, scan, tree and hold buffers | tile_route_1 | 76104de |
+| SLVT share | at most 25% of cells | tile 7.2% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_9, top_cts_4 (placement 14) | e4d312d, 4f47fb0 |
+| tile utilization | 58% | 58.0% of the core by synthesized area; 74.0% final, with taps, scan, tree and hold buffers (`scripts/check_targets.tcl`) | tile_route_1, tile_route_9 | 76104de, 88c15d4 |
 | tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
 | top cells | planned 38,000 (estimate 19,000) | 113,439 at synthesis (open) | top_cts_3 (placement 13) | 935ad20 |
 | channels between tiles | at most 10 um | 9.99 um, floorplan check | top_place_2 | 4ad31bd |
 | north-east keep-out | 40 x 40 um free of cells and signal routing | free of cells (placement); routing not yet | top_place_4 | 76104de |
-| register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um (`scripts/check_targets.tcl`) | tile_route_1 (trial) | 76104de |
-| layers | tile M1-M5, top M1-M7, supply M8-M9 | tile routed on M1-M5 (target check and sign-off's routing check); top not routed | tile_route_1 | 76104de |
-| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the trial tile (drc on 36 of 112 windows) | tile_route_1 | 76104de |
-| port budgets, constraints | the specification's limits | pass in the tile's whole run; the top's early run passes | tile_route_1, CI check | 76104de |
+| register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um on the final stitched tile (`scripts/check_targets.tcl`; `make check-targets-bad` refuses a register 5.40 um off) | tile_route_9 | e4d312d, 6184f59 |
+| layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 48,512 signal nets routed, highest M5 (target check; sign-off's routing check passes); top not routed | tile_route_9 | e4d312d |
+| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off runs 2 and 3 | tile_route_9 | e4d312d, 7f79e2b |
+| port budgets, constraints | the specification's limits | pass in the stitched tile's whole run; the top's early run passes | tile_route_9, CI check | e4d312d |
 | RTL coverage | 90% of lines and branches | 100% and 100%, no exclusions | function run | 935ad20 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | function run | 935ad20 |
-| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift; one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
-| static IR drop | 1% tile, 2% top | tile passes sign-off's ir check (trial); top not run | tile_route_1 | 76104de |
-| tile power | | 13.5 mW (sign-off's power check, trial tile) | tile_route_1 | 76104de |
+| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift (1,977 to 1,978 on the final netlist, `make scan-sim-tile SCAN_STAGE=final`, tile_route_9); one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
+| static IR drop | 1% tile, 2% top | stitched tile 3.18% on VDD, 3.89% on VSS, fed at three rows where the top's M8 straps cross it (open); top not run | tile_route_9 | e4d312d |
+| tile power | | 19.8 mW (sign-off's power check, stitched tile) | tile_route_9 | e4d312d |
 
 ## Documents
 
@@ -106,8 +108,8 @@ resets), flat timing across the hierarchy with every tile copy (`scripts/flat_ti
 `make flat-timing-bad` runs it at a 500 ps period on the placed netlists, and it failed there
 at -360.7 ps; not yet run on routed databases), the targets that signoff does not measure
 (`scripts/check_targets.tcl`: SLVT share, tile utilization, tile channels, keep-out, register
-slots, signal layers; `make check-targets-bad` moves a slot register of the routed tile, and
-has not run yet, since the stitched tile has no final database), the floorplan and scan
+slots, signal layers; `make check-targets-bad` moves a slot register of the final tile 5.4 um,
+and the check refused it, tile_route_9), the floorplan and scan
 check on placed databases (`scripts/check_floorplan.tcl`; `make check-floorplan-bad`), and the
 route stage's second step (`flow/route_check.tcl`, a flow step rather than a sign-off check: the
 router's last markers looked for again in a new session, open nets, placement; `make
@@ -118,23 +120,20 @@ route-check-bad` puts a cell onto another in the routed tile, and the step refus
 Every check that a whole `signoff run` still fails is listed, with its reason, in `signoff/pending`.
 In short:
 
-- The stitched tile has no GDS or sign-off run yet. Its detailed route reaches 1 violation after
-  iteration 12, a short on M2 between a signal net and a clock root net, and a reroute round that
-  moves the cell at the marker 4.05 um and routes its four nets again leaves the router reporting
-  the same short in the same box (tile_route_6, tile_route_7). Read on the database after the
-  round, no cell and no shape of the named signal net lie in that box: the router reports the
-  short against the moved pin's old place, and its own rule check (`check_drc`) in a new session
-  finds nothing in a 12 x 12 um box around it (tile_route_8). The route stage now ends with that check on the
-  router's last markers (`flow/route_check.tcl`) and extracts: -32.8 ps setup (TNS -140.8 ps) at
-  SS, -5.6 ps hold (TNS -12.9 ps) at FF, on scan inputs. Over the whole die the same check in a new
-  session reads 441 small spacing, end-of-line and width markers that the router's count did not
-  hold; which of them the kit's deck finds on the GDS is not known until sign-off's drc runs. The
-  ECO stage closed setup by threshold swaps (120 cells); hold needs 170 new buffers, whose
-  incremental detailed route stopped on a pin without an access point (DRT-1231) on a net it had
-  not touched, as two earlier routes from a saved database had. The stage now takes that net's
-  wire off and routes again; the second attempt stopped on another scan pin, and the third stayed
-  at 1,203 violations (M1/M2 spacing) from its iteration 4 to 12, so the ECO with new cells does not
-  converge yet and was stopped (tile_route_8).
+- The stitched tile (tile_route_9): a whole `signoff run` on its final database fails only the
+  static IR drop (3.18% on VDD, 3.89% on VSS against 1%; sign-off run 3); run 2 also failed the
+  slew of 19 loads of one buffer (0.341 ns at FF against 0.32 ns), which the ECO now puts behind a
+  buffer of their own. The tile is fed only where the top's M8 straps cross its M5 stripes, three rows in
+  the copy fed worst, so the current runs up to 23 um along the M5 stripes; the fix (feed rows over
+  the tiles, or horizontal straps in the tile's grid) takes both levels back to their power grid
+  stage and is not in this pass. The ECO routes to 0 violations now that the clock tree's
+  non-default rules are cleared before its detailed route: read back from the database, those
+  nets' routes gave 541 spacing markers in a detailed route that changed nothing (tile_route_9).
+  Over the whole die `check_drc` in a new session reads 441 small markers on the route stage's
+  database that the router's count did not hold (tile_route_8); sign-off's drc on 36 of the 112
+  windows and its routing check pass. Sign-off's notes name two surviving mutants inside a
+  passing mutants check (an adder's `propagate_level` bit stuck at 0, and `rst_n_q` stuck at 1 in
+  the reset of `corner_valid_q`), which have no test of their own yet.
 - The top (top_cts_4 to top_cts_6): placement 14, with the scan ports' registers fixed at their
   pins, meets the placement bound at -41.6 ps. In clock tree try H the tree builder's
   register tree spread over -47.5 to +173.0 ps around the mean at SS: with obstruction awareness
@@ -170,14 +169,17 @@ In short:
   read -417.5 ps at global route and -261.3 ps after repair_design and was stopped in setup
   repair: a few thousand nets were pushed around local congestion at the SRAM pin edges and in the
   channels onto M2 and M3 (the worst, 378 um of guide for pins 187 um apart). A global route with
-  `-resistance_aware -critical_nets_percentage 10` read -28.9 ps in a scratch probe, whose
-  `repair_design` then stopped on EST-0104 (inconsistent parasitics state); the top's route
-  settings now carry both arguments and estimate the parasitics again when the incremental window
-  opens, which has not yet run at the top (top_route_3). Registers on port paths: 182 were 20 to 128.3 ps late
+  `-resistance_aware -critical_nets_percentage 10` read -28.9 ps in a scratch probe and in the
+  route stage (top_route_3, top_route_4). Its `repair_design` stopped on EST-0104 (inconsistent
+  parasitics state): the tiles' master swap for global routing came after the first parasitics
+  estimate, which leaves their nets marked invalid. With the swap first, the stage's repair runs:
+  setup repair ends at -44.0 ps on 34 endpoints, and hold repair starts at -95.4 ps on 1,719
+  endpoints (top_route_4). The top's detailed route has not run. Registers on port paths: 182 were 20 to 128.3 ps late
   against the mean in try H, and 154 (up to 84.1 ps) in the scratch replay without obstruction
   awareness.
 - The top's and the tile's feed points for the IR check are generated from the top's power grid
-  (`make power-sources`, signoff/*.power.toml); neither level's ir check has run on them.
+  (`make power-sources`, signoff/*.power.toml); the tile's ir check fails on them (above), the
+  top's has not run.
 - The top's own logic is 113,300 cells against the specification's planned 38,000, so its size
   check fails. The tile is 39,558 cells against the 26,000 estimate. `TILES_PER_LANE` stays 3.
 - The bench's victim-choice check covers one hit in flight; skipping a slot held by a replay,
