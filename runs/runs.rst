@@ -7,7 +7,8 @@ uncertainty) and FF (hold), with ideal clocks and placement parasitics until the
 so those slacks are estimates. The SRAMs have a typical-only view with a 10% derate. Hold is before
 any hold repair up to the placement runs. From the clock tree on, clocks are propagated, and the
 tile trial's figures are sign-off's, on extracted parasitics. Each run that decided something has a
-record in this folder.
+record in this folder. ``signoff.csv`` holds the figures of the last sign-off run recorded for each
+level; ``signoff run --record`` writes it.
 
 .. list-table::
    :header-rows: 1
