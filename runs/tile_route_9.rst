@@ -131,6 +131,11 @@ power 3 of 3. Figures (``runs/signoff.csv``, written by ``signoff run --record``
 hold +1.0 ps, 32,374 timed endpoints, 19.8 mW, 270,560 um of wire, 7,175 um2 of cells; ir 3.18% on
 VDD (22.3 mV) and 3.89% on VSS (27.2 mV).
 
+Sign-off's drc runs the kit's deck on 36 of the die's 112 windows a run. Three further draws on
+the same GDS (``signoff run --only drc --seed 2``, ``3`` and ``4``, each with its own ``--out``;
+partial runs, no sign-off) pass too (3 of 3 items each); how many windows the four draws share
+was not read.
+
 Static IR drop
 --------------
 

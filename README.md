@@ -39,7 +39,7 @@ figure names the run in `runs/` that made it.
 | north-east keep-out | 40 x 40 um free of cells and signal routing | free of cells (placement); routing not yet | top_place_4 | 76104de |
 | register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um on the final stitched tile (`scripts/check_targets.tcl`; `make check-targets-bad` refuses a register 5.40 um off) | tile_route_9 | e4d312d, 6184f59 |
 | layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 48,512 signal nets routed, highest M5 (target check; sign-off's routing check passes); top not routed | tile_route_9 | e4d312d |
-| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off runs 2 and 3 | tile_route_9 | e4d312d, 7f79e2b |
+| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off runs 2 and 3; drc also passes three further draws of 36 windows (`--only drc --seed 2`, `3`, `4`) | tile_route_9 | e4d312d, 7f79e2b |
 | port budgets, constraints | the specification's limits | pass in the stitched tile's whole run; the top's early run passes | tile_route_9, CI check | e4d312d |
 | RTL coverage | 90% of lines and branches | 100% and 100%, no exclusions | function run | 935ad20 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | function run | 935ad20 |
