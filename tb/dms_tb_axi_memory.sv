@@ -33,6 +33,7 @@ module dms_tb_axi_memory
   int latency_min = 20;
   int latency_max = 20;
   int arready_percent = 100;
+  bit arready_low = 0;
   int gap_percent = 0;
   bit interleave = 0;
   bit sticky = 0;
@@ -228,7 +229,7 @@ module dms_tb_axi_memory
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      arready <= 1'b1;
+      arready <= !arready_low;
       rvalid <= 1'b0;
       rlast <= 1'b0;
       rresp <= 2'b00;
@@ -274,7 +275,7 @@ module dms_tb_axi_memory
         bursts_total++;
         split_bursts += (arlen < 8'd3) ? 1 : 0;
       end
-      arready <= ($urandom_range(99) < arready_percent);
+      arready <= ($urandom_range(99) < arready_percent) && !arready_low;
 
       // data channel
       if (rvalid && !rready) begin

@@ -223,8 +223,15 @@ module dms_top_tb;
       check(hit_ready == 4'b0000, $sformatf("hit_ready %b %s", hit_ready, when));
       check(!tri_ready, $sformatf("tri_ready high %s", when));
       check(res_valid == 4'b0000, $sformatf("res_valid %b %s", res_valid, when));
-      check(!axi_arvalid, $sformatf("axi_arvalid high %s", when));
+      if (rst_n) begin
+        check(!axi_arvalid, $sformatf("axi_arvalid high %s", when));
+      end
       check(!axi_rready, $sformatf("axi_rready high %s", when));
+    end
+
+    // rst_n is also the AXI interface's reset, so ARVALID must be low from its first edge
+    if (!scan_shift && !rst_n) begin
+      check(!axi_arvalid, $sformatf("axi_arvalid high at edge %0d of a core reset", core_low_edges));
     end
   end
 
@@ -1315,6 +1322,7 @@ module dms_top_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit completed;
+    longint waiting_since;
     open_case("random", 0, 0);
     u_memory.latency_min = 20;
     u_memory.latency_max = 60;
@@ -1323,6 +1331,20 @@ module dms_top_tb;
     enqueue_records(1);
     phase_enabled[1] = 1;
     enqueue_hits(1, MAX_HITS);
+
+    // A minimum reset while an AR waits for axi_arready. rst_n falls between two clk edges, since its
+    // source need not run on clk.
+    u_memory.arready_low = 1;
+    waiting_since = cycle;
+    while (!axi_arvalid && cycle - waiting_since < 2000) @(posedge clk);
+    check(axi_arvalid, "core_reset: no AR went out while axi_arready was held low");
+    wait_cycles(3);
+    @(negedge clk);
+    check(axi_arvalid, "core_reset: the AR held by axi_arready was withdrawn before the reset");
+    rst_n <= 1'b0;
+    core_active <= 1'b0;
+    core_reset_tail(8);
+    u_memory.arready_low = 0;
 
     // a long reset while triangles load, with a register read that waits for the core
     wait_cycles(120);
