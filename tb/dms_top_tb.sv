@@ -682,6 +682,73 @@ module dms_top_tb;
                                                   lane, fills_seen, fills_expected));
   endtask
 
+  // One hit of lane 0 on each of six tiles that the victim sequence left uncached, with the R channel
+  // held until their fills are outstanding. The beats then come back to back with no other lane
+  // busy, and the reader must take one in every cycle once the first few have passed.
+  task automatic back_to_back_beats();
+    localparam int TILES = 6;
+    localparam int SETTLE = 4;
+    bit queued [SLOTS];
+    longint started;
+    int cycles;
+    int beats;
+    int refused;
+    int first_refused;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 8;
+    u_memory.gap_percent = 100;
+    foreach (queued[slot]) begin
+      queued[slot] = 0;
+    end
+    for (int hit = 0; hit < hit_total; hit++) begin
+      int slot;
+      slot = slot_of_hit(hit_word[hit]);
+      if (hit_lane[hit] == 0 && hit_phase[hit] == 1 && slot >= 20 && slot < 20 + TILES && !queued[slot] &&
+          hit_state[hit] == HIT_IDLE) begin
+        queued[slot] = 1;
+        hit_state[hit] = HIT_QUEUED;
+        lane_queue[0].push_back(hit);
+        hits_enqueued++;
+      end
+    end
+
+    // R held until the fills are outstanding and their bursts are due
+    started = cycle;
+    while (u_memory.outstanding(0) < 16 * TILES && cycle - started < 2000) @(posedge clk);
+    wait_cycles(10);
+    check(u_memory.outstanding(0) == 16 * TILES,
+          $sformatf("thrash: lane 0 has %0d R beats outstanding with the R channel held, %0d expected",
+                    u_memory.outstanding(0), 16 * TILES));
+    for (int id = 1; id < LANES; id++) begin
+      check(u_memory.outstanding(id) == 0, $sformatf("thrash: AXI id %0d has beats outstanding", id));
+    end
+
+    // every cycle from the first offered beat until the memory has none ready
+    u_memory.gap_percent = 0;
+    started = cycle;
+    while (!axi_rvalid && cycle - started < 100) @(posedge clk);
+    cycles = 0;
+    beats = 0;
+    refused = 0;
+    first_refused = -1;
+    while (axi_rvalid) begin
+      check(axi_rid == 2'd0, $sformatf("thrash: R beat for id %0d while only lane 0 fills", axi_rid));
+      if (axi_rready) begin
+        beats++;
+      end else if (cycles >= SETTLE) begin
+        refused++;
+        first_refused = (first_refused < 0) ? cycles : first_refused;
+      end
+      cycles++;
+      @(posedge clk);
+    end
+    $display("thrash: lane 0 took %0d R beats in %0d cycles of beats offered back to back", beats, cycles);
+    check(beats == 16 * TILES, $sformatf("thrash: %0d R beats came back to back, %0d expected", beats, 16 * TILES));
+    check(refused == 0, $sformatf("thrash: axi_rready low in %0d of %0d cycles with lane 0's beats back to back, first in cycle %0d",
+                                  refused, cycles - SETTLE, first_refused));
+    wait_traffic();
+  endtask
+
   task automatic run_thrash();
     int fills_before [LANES];
     int results_before [LANES];
@@ -701,6 +768,7 @@ module dms_top_tb;
       victim_sequence(3);
     join
     wait_traffic();
+    back_to_back_beats();
 
     // all three rounds of every lane, with slow and stalled fills
     u_memory.latency_min = 20;
