@@ -219,4 +219,23 @@ module dms_regs #(
     end
   end
 
+  // A gate-level run starts from random register values, and $past looks back
+  // before the reset, so the checks wait for eight reset edges. Only a real
+  // reset gives that many. The counter feeds nothing but the checks.
+  int unsigned check_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n && (check_reset_edges < 8)) begin
+      check_reset_edges <= check_reset_edges + 1;
+    end
+  end
+
+  // checks
+  // core_rdata_q reaches cfg_rdata_q without a synchronizer, so it must hold
+  // from the cfg_clk edge before a capture to the edge after it.
+  assert property (@(posedge cfg_clk) disable iff (check_reset_edges < 8)
+      !(cfg_req_q && !cfg_ack_q && ack_rise && !cfg_write_q) || (core_rdata_q == $past(core_rdata_q)));
+  assert property (@(posedge cfg_clk) disable iff (check_reset_edges < 8)
+      !$past(cfg_req_q && !cfg_ack_q && ack_rise && !cfg_write_q) || (core_rdata_q == cfg_rdata_q));
+
 endmodule
