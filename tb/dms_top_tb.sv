@@ -1485,6 +1485,99 @@ module dms_top_tb;
       while (!u_loader.idle()) @(posedge clk);
       register_expect(HIT_COUNT_ADDRESS + 8'(4 * busiest), 32'h0, '1, "HIT_COUNT after the core reset");
     end
+    reads_cut_by_reset();
+  endtask
+
+  task automatic wait_held_fill(input int lane);
+    longint waiting_since;
+    waiting_since = cycle;
+    while (u_memory.outstanding(lane) < 16 && cycle - waiting_since < 500) @(posedge clk);
+    wait_cycles(4);
+    check(u_memory.outstanding(lane) == 16,
+          $sformatf("core_reset: lane %0d has %0d R beats outstanding, one held fill expected", lane,
+                    u_memory.outstanding(lane)));
+  endtask
+
+  // MISS_COUNT of one lane read while a core reset of 8 to 24 cycles, in steps of four, starts in each
+  // clk cycle from the request to the acknowledge. The lane holds one hit that missed on a cold cache, with its fill held
+  // by the memory, so the counter reads 1 until the reset clears it. The hit is sent again after each
+  // reset and misses again well after the core's access, so a read returns 1 or 0, depending on which
+  // of its accesses the configuration side took. That the read data held still around its capture is
+  // checked by an assertion in dms_regs.
+  task automatic reads_cut_by_reset();
+    localparam int SHORTEST = 8;
+    localparam int LONGEST = 24;
+    logic [31:0] value;
+    logic [7:0] address;
+    bit completed;
+    int lane;
+    int held;
+    int span;
+    int reads;
+    int before_reset;
+    int after_reset;
+
+    // a hit on a lane and slot apart from the record that every core reset loads again
+    lane = (int'(hit_lane[0]) + 1) % LANES;
+    address = MISS_COUNT_ADDRESS + 8'(4 * lane);
+    held = -1;
+    for (int hit = 0; hit < hit_total && held < 0; hit++) begin
+      if (hit_lane[hit] == lane && hit_state[hit] == HIT_DONE) begin
+        held = hit;
+      end
+    end
+    check(held >= 0, $sformatf("core_reset: lane %0d has no hit to hold", lane));
+    if (held < 0) begin
+      return;
+    end
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 2;
+    u_memory.gap_percent = 100;
+    hit_state[held] = HIT_QUEUED;
+    lane_queue[lane].push_back(held);
+    hits_enqueued++;
+
+    // the handshake's length, from a read with no reset
+    wait_held_fill(lane);
+    register_read(address, value);
+    check(value == 32'h1, $sformatf("MISS_COUNT[%0d] reads %h with one miss held", lane, value));
+    span = int'(u_registers.ack_cycle - u_registers.request_cycle) + 2;
+
+    reads = 0;
+    before_reset = 0;
+    after_reset = 0;
+    for (int length = SHORTEST; length <= LONGEST; length += 4) begin
+      for (int start = 0; start <= span; start++) begin
+        wait_held_fill(lane);
+        fork
+          begin
+            @(posedge cfg_clk);
+            u_registers.access(0, address, '0, value, completed);
+            check(completed && (value == 32'h1 || value == 32'h0),
+                  $sformatf("MISS_COUNT[%0d] read cut by a %0d-cycle core reset from cycle %0d of the handshake returned %h, 1 or 0 expected",
+                            lane, length, start, value));
+            before_reset += (completed && value == 32'h1) ? 1 : 0;
+            after_reset += (completed && value == 32'h0) ? 1 : 0;
+          end
+          begin
+            @(posedge cfg_clk);
+            repeat (start) @(posedge clk);
+            core_reset(length);
+          end
+        join
+        reads++;
+      end
+    end
+    $display("core_reset: %0d reads of MISS_COUNT[%0d] cut by a core reset, %0d returned the count before it, %0d after it",
+             reads, lane, before_reset, after_reset);
+    check(before_reset > 0 && after_reset > 0, "core_reset: the reads cut by a core reset did not return both counts");
+
+    // the held fill lands and the hit completes
+    u_memory.gap_percent = 0;
+    while (!u_loader.idle()) @(posedge clk);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
   endtask
 
   task automatic cfg_reset_pulse(input int length);
