@@ -56,10 +56,12 @@ reset that is asserted whenever ``rst_n`` is and held at least as long. Otherwis
 middle of a fill leaves beats on their way that the design, once out of reset, would write into the
 wrong cache slot.
 
-The design holds ``axi_arvalid`` and ``axi_rready`` low from the fifth ``clk`` edge of a reset at the
-latest until at least two edges after ``rst_n`` is sampled high again. With the minimum reset of 8
-cycles both are therefore low for the last cycles of every reset. The fabric must not rely on them
-during the first four edges, while the reset passes the synchronizer. The AR channel has no lock,
+``axi_arvalid`` is gated by ``rst_n`` itself, so it is low at every ``clk`` edge at which ``rst_n``
+is sampled low, as AMBA AXI requires, and stays low until at least two edges after ``rst_n`` is
+sampled high again. ``rst_n`` therefore has a path to ``axi_arvalid`` through one gate, timed
+within the bound of one core period that the constraints give the reset. ``axi_rready`` is low from
+the fifth ``clk`` edge of a reset at the latest, while the reset passes the synchronizer, until at
+least two edges after ``rst_n`` is sampled high again. The AR channel has no lock,
 cache, protection, QoS, region or user signals, and the fabric's inputs for them are tied to a
 normal, non-exclusive data read.
 

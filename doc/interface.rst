@@ -297,7 +297,8 @@ lane has no room for a beat. A beat with ``axi_rresp`` other than OKAY counts in
 data is still written to the cache. The design does not depend on ``axi_rlast``.
 
 ``rst_n`` is the reset of this interface for both ends. Integration applies it to the fabric's end
-too, so a core reset never leaves a burst half taken.
+too, so a core reset never leaves a burst half taken. ``axi_arvalid`` is low at every edge at which
+``rst_n`` is sampled low.
 
 The design does not snoop. When texture memory changes, software writes CTRL.INVALIDATE after the
 change and waits until STATUS.INVALIDATE_BUSY is 0 before it sends hits that must see the new data.
@@ -317,9 +318,8 @@ The register port runs on ``cfg_clk`` and uses a four-phase handshake:
 The request crosses into the core through two flops, and the acknowledge comes back through two
 flops in ``cfg_clk``. A handshake typically takes four ``cfg_clk`` cycles and three ``clk`` cycles
 from ``reg_req`` to ``reg_ack``. Because the address and data are held by the protocol, they need no
-synchronizer. The configuration side raises ``reg_ack`` only for an acknowledge that rises while
-its request is high, so an acknowledge left over from before a core reset never completes a later
-request.
+synchronizer. The core's half of the handshake takes no core reset, so a core reset neither cuts
+nor repeats an access that the core has performed.
 
 Scan and test
 =============
@@ -381,6 +381,9 @@ ports then show.
        before it. Counters wrap at 2^32.
    * - register request during a core reset
      - ``reg_ack`` stays low until the core is out of reset, then the access completes once.
+   * - core reset during a register access that the core has performed
+     - The access is not performed again. A read returns the value of that access, from before the
+       reset.
    * - configuration reset during a request
      - A write that the core has already seen completes, otherwise nothing is written.
        ``reg_ack`` is low while ``cfg_rst_n`` is low.
@@ -392,8 +395,9 @@ Both resets are asserted and released synchronously inside the design. ``rst_n``
 least 8 ``clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles. Each may be asserted
 alone or together with the other, at any time.
 
-``hit_ready``, ``tri_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low from the fifth
-rising edge of ``clk`` at which ``rst_n`` is sampled low, at the latest, until at least two edges
+``axi_arvalid`` is low at every rising edge of ``clk`` at which ``rst_n`` is sampled low, because
+``rst_n`` gates it directly. ``hit_ready``, ``tri_ready``, ``res_valid`` and ``axi_rready`` are low
+from the fifth rising edge of ``clk`` at which ``rst_n`` is sampled low, at the latest, until at least two edges
 after ``rst_n`` is sampled high again. A transfer taken in the first four edges of a reset is lost
 with the rest of the traffic in flight. The reset clears the lanes,
 the cache tags (all invalid), the tiles, the reader and the counters. Hits and results in flight are

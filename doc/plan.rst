@@ -467,8 +467,9 @@ AXI reader
 
 The reader takes one fill at a time from each lane and turns it into its four to eight bursts. It
 issues the bursts of the four lanes round-robin, those of one lane in order, with ARID = lane.
-R beats are routed by RID into the lane's two-beat fill buffer.
-The reader keeps one credit per buffer entry and gets it back when the lane has written the beat.
+R beats are routed by RID into the lane's fill buffer. The reader keeps three credits for each
+lane, one for each cycle of the round trip from its send register to the lane's credit register and
+back into the count, so a lane takes a beat in every cycle.
 Behind the R port register sits a two-entry skid buffer, and the registered ``axi_rready`` is high
 only when that buffer will have room in the next cycle, so a beat for a lane without credit waits
 there and is never dropped. ``axi_rresp`` is captured, and an error counts in ERR_COUNT while the
@@ -589,8 +590,8 @@ the tile and 2 fetch stages), so Q = 16 never throttles a warm lane and leaves f
 replays.
 
 The fill buffer has two beats per lane. A beat is written in the cycle after it arrives, so two
-entries let one beat be written while the next arrives, and the reader's credit count covers the
-round trip to the lane.
+entries let one beat be written while the next arrives, and the reader's three credits cover the
+three-cycle round trip to the lane.
 
 Clocks, resets and modes
 ========================
@@ -637,18 +638,22 @@ more register at the top and one at its own input. ``cfg_rst_n`` passes through 
 ``cfg_clk`` the same way. Assertion is synchronous as well as release, because an asynchronous
 assertion into logic with synchronous resets could make port outputs change at any time and go
 metastable. Registers that only hold data behind a valid bit need no reset, and every valid bit and
-state register has one.
+state register has one, except the core's half of the register handshake (below).
 
 A core reset alone clears the lanes, the tags (all invalid), the tiles, the reader and the counters.
-``hit_ready``, ``tri_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low from the fifth
-rising edge of ``clk`` at which ``rst_n`` is sampled low (two synchronizer flops, the lane's reset
+``axi_arvalid`` is gated by ``rst_n`` itself, so it is low at every rising edge of ``clk`` at which
+``rst_n`` is sampled low, as AMBA AXI requires of a manager in reset. ``hit_ready``, ``tri_ready``,
+``res_valid`` and ``axi_rready`` are low from the fifth rising edge of ``clk`` at which ``rst_n`` is sampled low (two synchronizer flops, the lane's reset
 register and the port register) until at least two edges after ``rst_n`` is sampled high again, so no
 port takes a transfer while the logic behind it is in reset. A transfer taken in the first four edges
 of a reset is lost with the rest of the traffic in flight. ``rst_n`` is also the reset of the AXI interface. AMBA AXI gives
 both ends of an interface one reset, so integration resets the fabric's end with it and no burst is
 left half taken. A register request that arrives during a core reset is not acknowledged until
-after the reset. A request that the core had performed before the reset can be performed again after
-it, so a write leaves the same state as one write, and a read returns the value after the reset. The triangle tables are not cleared. A slot
+after the reset. The core's half of the handshake (the request synchronizer and the acknowledge
+register) takes no core reset and follows the request, which the configuration reset clears. So an
+access that the core had performed before the reset is not performed again, a read returns the value
+of its one access, from before the reset or after it, and the read data never changes while the
+configuration side can take it. The triangle tables are not cleared. A slot
 whose load the reset cut short can hold a mix of old and new words, and it must be loaded again
 before hits use it.
 

@@ -4,7 +4,7 @@
 // splitting a row where it crosses a 4 KB boundary, and issue the bursts of
 // all lanes round-robin with ARID = lane. R beats land in a two-entry buffer
 // behind the port register and go to the lane named by RID while that lane
-// has one of its two fill buffer credits.
+// has one of its three fill credits.
 
 module dms_axi_reader (
   input  logic          clk,
@@ -290,7 +290,10 @@ module dms_axi_reader (
 
   assign axi_rready = rready_q;
 
-  // fill beat delivery with two credits per lane
+  // fill beat delivery
+  // A credit spent in one cycle is back in the count three edges later (send
+  // register, the lane's credit register, the count), so three credits let a
+  // lane take a beat in every cycle.
   logic [3:0]   credit_ok;
   logic [3:0]   deliver_q;
   logic [255:0] deliver_data_q;
@@ -305,7 +308,7 @@ module dms_axi_reader (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits_q <= 2'd2;
+        credits_q <= 2'd3;
       end else begin
         credits_q <= credits_q - {1'b0, spend} + {1'b0, fill_beat_credit[k]};
       end

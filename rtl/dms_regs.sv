@@ -2,10 +2,11 @@
 // The request level crosses into the core through a two-flop synchronizer and
 // the acknowledge comes back the same way. Address, write flag and write data
 // are held by the requester from request to acknowledge, so the core reads them
-// straight from the configuration-side pin registers. The configuration side
-// raises reg_ack only on an acknowledge that rises while the request is high,
-// so an acknowledge repeated by the core after a core reset never completes a
-// later request.
+// straight from the configuration-side pin registers. The core side of the
+// handshake takes no core reset: it follows the request, which the
+// configuration reset clears, so an access that a core reset cuts is neither
+// dropped nor performed again, and the read data stays put while the
+// configuration side may take it.
 
 module dms_regs #(
   parameter int TILES_PER_LANE = 3
@@ -105,19 +106,19 @@ module dms_regs #(
 
   dms_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (cfg_req_q),
     .q     (core_req)
   );
 
-  assign access = core_req && !core_ack_q;
+  assign access = core_req && !core_ack_q && rst_n;
   assign write_access = access && cfg_write_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_req) begin
       core_ack_q <= 1'b0;
-    end else begin
-      core_ack_q <= core_req;
+    end else if (access) begin
+      core_ack_q <= 1'b1;
     end
   end
 

@@ -458,6 +458,13 @@ module dms_top #(
   end
 
   // AXI read manager
+  // ARVALID is gated by rst_n itself, so it is low at every edge at which a
+  // reset is sampled, as AXI requires of a manager. The reader's own reset
+  // arrives two synchronizer edges later.
+  logic reader_arvalid;
+
+  assign axi_arvalid = reader_arvalid && rst_n;
+
   dms_axi_reader u_reader (
     .clk              (clk),
     .rst_n            (rst_sync_n),
@@ -469,7 +476,7 @@ module dms_top #(
     .fill_beat_valid  (fill_beat_valid),
     .fill_beat_data   (fill_beat_data),
     .fill_beat_credit (fill_beat_credit),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (reader_arvalid),
     .axi_arready      (axi_arready),
     .axi_araddr       (axi_araddr),
     .axi_arid         (axi_arid),
