@@ -261,15 +261,17 @@ is full, and because it is registered it already falls when the first beat has t
 the second entry takes the beat transferred in that cycle. From the buffer a beat goes to its lane
 through a send register, against one credit for the lane's own beat register, and the credit comes
 back through a register on each side. A lane therefore takes at most one beat every three cycles,
-and a record sent back to back on one lane takes about fifteen cycles. Loading is not on the hit
-path, so this rate costs no throughput.
+and a record sent back to back on one lane takes about fifteen cycles. Each record takes three of
+its lane's dispatch cycles, one for its marker and one for each table write, so a lane at full rate
+delivers three results fewer for each record.
 
 A record is written into the table at the latest 32 ``clk`` cycles after its beat 3 is transferred.
 A core reset in that time, or during the record, can leave the slot with a mix of old and new words.
 
 A hit uses its slot's record as it stood when the hit was accepted. A hit accepted at the pins in
 the same cycle as beat 0 or earlier uses the old record, and one accepted in a later cycle uses the
-new record. The load waits until every earlier hit on that slot has hit in the cache. Meanwhile
+new record. The load waits until every earlier hit of its lane has been dispatched to a tile and
+every earlier hit on that slot has hit in the cache. Meanwhile
 ``tri_ready`` falls and the whole stream stalls, for every lane. From beat 0 on, a hit on the lane
 that names the slot waits until the record is written, and hits behind it on that lane wait too.
 
@@ -280,7 +282,7 @@ Each lane is a valid/ready port. A result is transferred at a rising edge where 
 ``res_ready[k]`` are both high. Once ``res_valid`` is high it stays high, with ``res_data`` stable,
 until the transfer. A lane's results can leave in any order, and the ray ID identifies them. The
 lanes are independent of each other. With ``res_ready`` held high and a warm cache every lane
-delivers one result per cycle.
+delivers one result per cycle while no record is loaded into its table.
 
 AXI read manager
 ================
@@ -386,7 +388,8 @@ ports then show.
        reset.
    * - configuration reset during a request
      - A write that the core has already seen completes, otherwise nothing is written.
-       ``reg_ack`` is low while ``cfg_rst_n`` is low.
+       ``reg_ack`` is low from the fourth rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is
+       sampled low.
 
 Resets at the ports
 ===================
@@ -399,16 +402,19 @@ alone or together with the other, at any time.
 ``rst_n`` gates it directly. ``hit_ready``, ``tri_ready``, ``res_valid`` and ``axi_rready`` are low
 from the fifth rising edge of ``clk`` at which ``rst_n`` is sampled low, at the latest, until at least two edges
 after ``rst_n`` is sampled high again. A transfer taken in the first four edges of a reset is lost
-with the rest of the traffic in flight. The reset clears the lanes,
+with the rest of the traffic in flight. A result transferred in those edges is a correct result of a
+hit accepted before the reset. The reset clears the lanes,
 the cache tags (all invalid), the tiles, the reader and the counters. Hits and results in flight are
 lost. The triangle tables keep their contents, but a slot whose load the reset cut short (see
-Triangle stream) must be loaded again. During a configuration reset ``reg_ack`` is low, and core traffic goes on.
+Triangle stream) must be loaded again. During a configuration reset ``reg_ack`` is low from the
+fourth rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is sampled low, and core traffic goes on.
 
 Register map
 ============
 
 Registers are 32 bits at byte addresses. Bits [1:0] of ``reg_addr`` are ignored. Unmapped addresses
-read 0, and writes to them are ignored. Writes to read-only registers are ignored. STATUS and the
+read 0, and writes to them are ignored. Bits that a register does not define read 0, and writes to
+them are ignored. Writes to read-only registers are ignored. STATUS and the
 counters follow the lanes one core cycle late, which the handshake's length hides.
 
 .. list-table::
@@ -435,7 +441,8 @@ counters follow the lanes one core cycle late, which the handshake's length hide
      - STATUS
      - RO
      - 0
-     - bit 0 INVALIDATE_BUSY, bits [7:4] a fill in progress in lane k at bit 4+k
+     - bit 0 INVALIDATE_BUSY, bits [7:4] a fill in progress in lane k at bit 4+k, from the miss
+       that starts it until its last beat is written
    * - 0x0C
      - CONFIG
      - RO

@@ -258,7 +258,8 @@ Displacement and saturation
 For each corner, d = RNE(H * height_scale, 16) + height_bias, a 21-bit signed value that cannot
 overflow. Each position component then becomes P' = P + RNE(N * d, 11) with the corner's
 interpolated normal component N. P' saturates to -2^19 .. 2^19 - 1, and the corner's sat flag is
-set when any of its three components saturated. The result's mip field is the chosen mip.
+set when any of its three components was clamped, so a component that lands exactly on a limit does
+not set it. The result's mip field is the chosen mip.
 
 As an example, take a corner with H = 32768, height_scale = 1000 and height_bias = 10. Then
 d = RNE(32768000, 16) + 10 = 510. With the normal (1024, -1024, 2047) and the position
@@ -657,7 +658,8 @@ configuration side can take it. The triangle tables are not cleared. A slot
 whose load the reset cut short can hold a mix of old and new words, and it must be loaded again
 before hits use it.
 
-A configuration reset alone clears the ``cfg_clk`` registers, so ``reg_ack`` is low. The core side
+A configuration reset alone clears the ``cfg_clk`` registers, so ``reg_ack`` is low from the fourth
+rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is sampled low. The core side
 sees ``reg_req`` fall and ends its half of the handshake. A write whose request the core had already
 seen completes, otherwise nothing is written. Core traffic is not affected.
 

@@ -24,7 +24,8 @@ that is filling or valid, so at most one slot ever matches.
 * A fetch that matches nothing misses and picks a victim: the lowest invalid slot with no replays,
   else the first valid slot with no replays at or after the round-robin pointer, which then moves
   past it. The victim becomes filling and its fill is queued for the reader. If there is no victim,
-  the miss waits in the replay queue without a slot and no fill starts.
+  the miss waits in the replay queue without a slot and no fill starts. A core reset sets the
+  round-robin pointer to slot 0.
 
 Fills are requested, returned and written in the order their victims were chosen, sixteen beats each.
 A beat is written into the banks in the cycle after it reaches the lane. When the last beat lands,
