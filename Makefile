@@ -179,7 +179,9 @@ signoff: tile-final top-final views
 
 # Hand-off views of both levels in build/views/LEVEL: GDS, LEF, Liberty at SS
 # and FF (and TT), netlist, SPEF, SDC of each mode and the scan-chain definitions.
-views: tile-final top-final tile-views
+# The SPEF is extracted from the final database, the one the netlist is
+# written from, since the ECO adds cells and routes nets after the route stage.
+views: tile-final top-final tile-views flat-spef
 	for view in lef ss ff tt; do \
 	  DESIGN=dms_top FLOW_OUT=build/dms_top FLOW_BLOCKS=build FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_VIEW=$$view FLOW_VIEW_STAGE=final FLOW_VIEW_DIR=views $(OPENROAD) flow/abstract.tcl \
@@ -188,7 +190,7 @@ views: tile-final top-final tile-views
 	for level in dms_tile dms_top; do \
 	  mkdir -p build/views/$$level; \
 	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/views/$$level/; \
-	  cp build/$$level/route/$$level.spef build/views/$$level/; \
+	  cp build/$$level/final/$$level.spef build/views/$$level/; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_ss.lib build/$$level/views/$${level}_ff.lib \
 	    build/$$level/views/$${level}_tt.lib build/views/$$level/; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
