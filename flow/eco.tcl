@@ -40,20 +40,15 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
 # Rounds of swaps, the paths taken in each, the slack aimed at (ps) and the
-# slack that a swap must leave on the other check. The hold target covers the
-# 3.8 ps by which sign-off read an input's hold at FF below this stage's
-# figure on the trial tile (Tile back end 1).
+# slack that a swap must leave on the other check. The hold target is the
+# level's own hold margin, and at least the 3.8 ps by which sign-off read an
+# input's hold at FF below this stage's figure on the trial tile (Tile back
+# end 1). The repair with new cells aims at the same target.
 set eco_rounds 6
 set eco_paths 500
 set eco_setup_target 2
-set eco_hold_target 5
-set eco_hold_guard 8
-# The repair with new cells aims at less hold slack than the swaps: each hold
-# buffer it adds is legalized among routed cells and its nets are routed
-# again, and at 5 ps the stitched tile's repair took 257 endpoints and 170
-# buffers, where 8 endpoints missed and 15 had less than 1 ps (tile back ends
-# 8 and 9).
-set eco_hold_repair_margin 1
+set eco_hold_target [expr {max(5, $hold_margin)}]
+set eco_hold_guard [expr {$eco_hold_target + 3}]
 # buffer for loads over their slew limit
 set eco_slew_buffer BUFx4_ASAP7_75t_L
 set eco_setup_guard 15
@@ -277,7 +272,7 @@ figure "pins over their slew limit: $slew_violations, on [dict size $slew_loads]
 if {$slew_violations > 0 && ![dict size $slew_loads]} {
   error "$slew_violations slew violations, none read from the report"
 }
-if {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0} {
+if {$setup_worst < 0 || $hold_worst < $eco_hold_target || $slew_violations > 0} {
   # master and placement status of every cell before the repair
   set before {}
   foreach inst [$block getInsts] {
@@ -311,9 +306,9 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0} {
   if {[sta::worst_slack -max -scene ss] < 0} {
     repair_timing -setup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
   }
-  if {[sta::worst_slack -min -scene ff] < 0} {
+  if {[sta::worst_slack -min -scene ff] < $eco_hold_target} {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent 5
+    repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
     set_case_analysis 0 [get_ports scan_en]
   }
   # the cells that repair added or changed; the rest are locked while these

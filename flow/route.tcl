@@ -74,7 +74,8 @@ if {$resume} {
   # Scan enable is free during hold repair, so that the scan paths between
   # neighbouring flops, which sign-off times in shift mode, get buffers too.
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement -max_displacement $legalize_displacement
   check_placement

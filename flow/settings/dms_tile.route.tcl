@@ -17,6 +17,12 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.25}
 # is one round.
 set droute_end_iterations 12
 set droute_repair_rounds 1
+# Hold repair at global route aims 6 ps past the tile's own margin. The
+# extracted parasitics read the worst scan inputs 11 ps below the global
+# route's estimate (+5.4 ps there, -5.6 ps extracted, tile back end 8); half
+# of that gap is taken here, where buffers are placed among unrouted cells,
+# and the ECO mends the rest with few buffers.
+set route_hold_margin 12
 # The kit has no antenna diode.
 set antenna_diode {}
 

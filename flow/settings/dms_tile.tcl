@@ -50,8 +50,8 @@ set cts_options {}
 set clock_wire_layer M5
 set min_clock_layer M4
 set setup_margin 0
-# Hold inside the tile reads 4 to 6 ps worse in flat timing of the top, so
-# the tile keeps that margin of its own.
+# Flat timing of a top can read hold inside a block 4 to 6 ps worse than the
+# block alone, so the tile keeps that margin of its own, in its ECO too.
 set hold_margin 6
 set hold_buffer_percent 20
 
