@@ -161,7 +161,7 @@ scan-sim-bad: tile-place
 # level is routed
 .PHONY: test-steps
 test:
-	$(MAKE) TILE_VIEWS=place TILE_EARLY_VIEWS=place test-steps
+	$(MAKE) TILE_VIEWS=place TILE_PLACE_VIEWS=place TILE_EARLY_VIEWS=place test-steps
 test-steps: model-test function xcheck xcheck-bad early check-floorplan scan-sim-tile scan-sim-bad
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each, then

@@ -1,7 +1,8 @@
 # Views of the tile for the top: FLOW_VIEW is lef, ss, ff or tt, one per
 # session, because a session with several corners writes the slow
 # clock-to-output into the fast view. FLOW_VIEW_STAGE names the database and
-# FLOW_VIEW_DIR the folder (views, or views_early for the top's placement).
+# FLOW_VIEW_DIR the folder (views; views_place and views_early for the top's
+# placement and clock tree).
 
 set view $::env(FLOW_VIEW)
 set source_stage $::env(FLOW_VIEW_STAGE)

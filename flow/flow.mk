@@ -47,21 +47,24 @@ tile_eco_hash := $(call hash,$(tile_route_hash),$(common_tcl) flow/eco.tcl flow/
 tile_final_hash := $(call hash,$(tile_eco_hash),$(common_tcl) flow/final.tcl flow/settings/dms_tile.route.tcl scripts/write_gds.py)
 # The tile's views for the top. The hand-off views in build/dms_tile/views
 # come from the final database (TILE_VIEWS=place takes the placed one, for the
-# early checks). The top's floorplan, placement, clock tree and routing read
-# build/dms_tile/views_early, from the stage that TILE_EARLY_VIEWS names, and
-# its ECO and final stages the hand-off views. The clock tree's views (cts)
-# let the top start while the tile routes, with the same pins and the same
-# full blockage of M1 to M5, but the routed tile's clock-to-output at FF came
-# out 24 ps shorter (209.6 ps against 233.4 ps), and a top tree balanced to
-# them carries that into the ECO. The routed tile's views (route) give its
-# extracted clock, and a tile ECO that changes a few cells leaves the top's
-# placement and tree standing.
+# early checks). The top's floorplan, power grid and placement read
+# build/dms_tile/views_place, from the stage that TILE_PLACE_VIEWS names; its
+# clock tree and routing read build/dms_tile/views_early, from the stage that
+# TILE_EARLY_VIEWS names; its ECO and final stages read the hand-off views.
+# The clock tree's views (cts) have the routed tile's pins and its full
+# blockage of M1 to M5, so the top can be placed while the tile routes. Their
+# clock-to-output at FF is 24 ps longer than the routed tile's (233.4 ps
+# against 209.6 ps), so the top's tree is balanced on the routed tile's views
+# (route), and a tile ECO that changes a few cells leaves the top's placement
+# and tree standing.
 TILE_VIEWS ?= final
+TILE_PLACE_VIEWS ?= cts
 TILE_EARLY_VIEWS ?= route
 tile_views_hash := $(call hash,$(TILE_VIEWS) $(tile_$(TILE_VIEWS)_hash),$(common_tcl) flow/abstract.tcl)
+tile_views_place_hash := $(call hash,$(TILE_PLACE_VIEWS) $(tile_$(TILE_PLACE_VIEWS)_hash),$(common_tcl) flow/abstract.tcl)
 tile_views_early_hash := $(call hash,$(TILE_EARLY_VIEWS) $(tile_$(TILE_EARLY_VIEWS)_hash),$(common_tcl) flow/abstract.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-place tile-views-early
 tile-synth: $(call stamp,dms_tile,synth,$(tile_synth_hash))
 tile-floorplan: $(call stamp,dms_tile,floorplan,$(tile_floorplan_hash))
 tile-pdn: $(call stamp,dms_tile,pdn,$(tile_pdn_hash))
@@ -71,6 +74,7 @@ tile-route: $(call stamp,dms_tile,route,$(tile_route_hash))
 tile-eco: $(call stamp,dms_tile,eco,$(tile_eco_hash))
 tile-final: $(call stamp,dms_tile,final,$(tile_final_hash))
 tile-views: $(call stamp,dms_tile,views,$(tile_views_hash))
+tile-views-place: $(call stamp,dms_tile,views_place,$(tile_views_place_hash))
 tile-views-early: $(call stamp,dms_tile,views_early,$(tile_views_early_hash))
 
 $(call stamp,dms_tile,synth,$(tile_synth_hash)):
@@ -103,12 +107,14 @@ define tile_views
 endef
 $(call stamp,dms_tile,views,$(tile_views_hash)): $(call stamp,dms_tile,$(TILE_VIEWS),$(tile_$(TILE_VIEWS)_hash))
 	$(call tile_views,views,$(TILE_VIEWS))
+$(call stamp,dms_tile,views_place,$(tile_views_place_hash)): $(call stamp,dms_tile,$(TILE_PLACE_VIEWS),$(tile_$(TILE_PLACE_VIEWS)_hash))
+	$(call tile_views,views_place,$(TILE_PLACE_VIEWS))
 $(call stamp,dms_tile,views_early,$(tile_views_early_hash)): $(call stamp,dms_tile,$(TILE_EARLY_VIEWS),$(tile_$(TILE_EARLY_VIEWS)_hash))
 	$(call tile_views,views_early,$(TILE_EARLY_VIEWS))
 
 # top level, with the tile as a hardened macro
 top_synth_hash := $(call hash,,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/settings/dms_top.tcl)
-top_floorplan_hash := $(call hash,$(top_synth_hash) $(tile_views_early_hash),$(common_tcl) flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl)
+top_floorplan_hash := $(call hash,$(top_synth_hash) $(tile_views_place_hash),$(common_tcl) flow/floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/scan_swap.tcl)
 top_pdn_hash := $(call hash,$(top_floorplan_hash),$(common_tcl) flow/pdn.tcl flow/top_pdn.tcl flow/top_slots.tcl flow/top_port_registers.tcl)
 top_place_hash := $(call hash,$(top_pdn_hash),$(common_tcl) flow/place.tcl flow/scan_stitch.tcl constraints/dms_top.func.sdc)
 # The top's clock gates are split where their registers span more than
@@ -137,13 +143,13 @@ top-final: $(call stamp,dms_top,final,$(top_final_hash))
 
 $(call stamp,dms_top,synth,$(top_synth_hash)):
 	$(call run_stage,dms_top,synth,FLOW_RTL="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
-$(call stamp,dms_top,floorplan,$(top_floorplan_hash)): $(call stamp,dms_top,synth,$(top_synth_hash)) $(call stamp,dms_tile,views_early,$(tile_views_early_hash))
-	$(call run_stage,dms_top,floorplan,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/floorplan.tcl)
+$(call stamp,dms_top,floorplan,$(top_floorplan_hash)): $(call stamp,dms_top,synth,$(top_synth_hash)) $(call stamp,dms_tile,views_place,$(tile_views_place_hash))
+	$(call run_stage,dms_top,floorplan,FLOW_BLOCK_VIEWS=views_place $(OPENROAD) flow/floorplan.tcl)
 $(call stamp,dms_top,pdn,$(top_pdn_hash)): $(call stamp,dms_top,floorplan,$(top_floorplan_hash))
-	$(call run_stage,dms_top,pdn,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,dms_top,pdn,FLOW_BLOCK_VIEWS=views_place $(OPENROAD) flow/pdn.tcl)
 $(call stamp,dms_top,place,$(top_place_hash)): $(call stamp,dms_top,pdn,$(top_pdn_hash))
-	$(call run_stage,dms_top,place,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/place.tcl)
-$(call stamp,dms_top,cts,$(top_cts_hash)): $(call stamp,dms_top,place,$(top_place_hash))
+	$(call run_stage,dms_top,place,FLOW_BLOCK_VIEWS=views_place $(OPENROAD) flow/place.tcl)
+$(call stamp,dms_top,cts,$(top_cts_hash)): $(call stamp,dms_top,place,$(top_place_hash)) $(call stamp,dms_tile,views_early,$(tile_views_early_hash))
 	$(call run_stage,dms_top,cts,FLOW_BLOCK_VIEWS=views_early FLOW_GATE_SPLIT_SPAN=$(TOP_GATE_SPLIT_SPAN) FLOW_GATE_SPLIT_GROUP=$(TOP_GATE_SPLIT_GROUP) FLOW_GATE_BALANCE=1 FLOW_PORT_CLOCKS=1 $(OPENROAD) flow/cts.tcl)
 $(call stamp,dms_top,route,$(top_route_hash)): $(call stamp,dms_top,cts,$(top_cts_hash))
 	$(call run_stage,dms_top,route,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/route.tcl)
