@@ -161,7 +161,7 @@ scan-sim-bad: tile-place
 # level is routed
 .PHONY: test-steps
 test:
-	$(MAKE) TILE_VIEWS=place TILE_EARLY_VIEWS=place test-steps
+	$(MAKE) TILE_VIEWS=place TILE_PLACE_VIEWS=place TILE_EARLY_VIEWS=place test-steps
 test-steps: model-test function xcheck xcheck-bad early check-floorplan scan-sim-tile scan-sim-bad
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each, then
@@ -179,7 +179,9 @@ signoff: tile-final top-final views
 
 # Hand-off views of both levels in build/views/LEVEL: GDS, LEF, Liberty at SS
 # and FF (and TT), netlist, SPEF, SDC of each mode and the scan-chain definitions.
-views: tile-final top-final tile-views
+# The SPEF is extracted from the final database, the one the netlist is
+# written from, since the ECO adds cells and routes nets after the route stage.
+views: tile-final top-final tile-views flat-spef
 	for view in lef ss ff tt; do \
 	  DESIGN=dms_top FLOW_OUT=build/dms_top FLOW_BLOCKS=build FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_VIEW=$$view FLOW_VIEW_STAGE=final FLOW_VIEW_DIR=views $(OPENROAD) flow/abstract.tcl \
@@ -188,7 +190,7 @@ views: tile-final top-final tile-views
 	for level in dms_tile dms_top; do \
 	  mkdir -p build/views/$$level; \
 	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/views/$$level/; \
-	  cp build/$$level/route/$$level.spef build/views/$$level/; \
+	  cp build/$$level/final/$$level.spef build/views/$$level/; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_ss.lib build/$$level/views/$${level}_ff.lib \
 	    build/$$level/views/$${level}_tt.lib build/views/$$level/; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
