@@ -228,10 +228,21 @@ module dms_top_tb;
       end
       check(!axi_rready, $sformatf("axi_rready high %s", when));
     end
+  end
 
-    // rst_n is also the AXI interface's reset, so ARVALID must be low from its first edge
-    if (!scan_shift && !rst_n) begin
-      check(!axi_arvalid, $sformatf("axi_arvalid high at edge %0d of a core reset", core_low_edges));
+  // rst_n is also the AXI interface's reset, so ARVALID must be low at every edge that samples it low.
+  // The clocking block takes both from before the edge: a process that drives rst_n at a clk edge is
+  // otherwise seen by some processes of that edge and not by others.
+  clocking port_sample @(posedge clk);
+    input rst_n, axi_arvalid;
+  endclocking
+
+  int sampled_low_edges = 0;
+
+  always @(port_sample) begin
+    sampled_low_edges = port_sample.rst_n ? 0 : sampled_low_edges + 1;
+    if (!scan_shift && !port_sample.rst_n) begin
+      check(!port_sample.axi_arvalid, $sformatf("axi_arvalid high at edge %0d of a core reset", sampled_low_edges));
     end
   end
 
