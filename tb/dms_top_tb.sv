@@ -792,7 +792,7 @@ module dms_top_tb;
     wait_traffic();
     end_checks();
     check_hit_counters();
-    check(u_memory.held_beats > 0, "thrash: axi_rready never held back an R beat");
+    check(u_memory.held_beats == 0, $sformatf("thrash: axi_rready held back %0d R beats", u_memory.held_beats));
 
     // Short fills and gaps in the hit stream on 20 and 28 tiles, so that slots are evicted while
     // replays are between the front end and the tags.
