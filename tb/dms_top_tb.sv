@@ -1510,11 +1510,11 @@ module dms_top_tb;
   endtask
 
   // MISS_COUNT of one lane read while a core reset of 8 to 24 cycles, in steps of four, starts in each
-  // clk cycle from the request to the acknowledge. The lane holds one hit that missed on a cold cache, with its fill held
-  // by the memory, so the counter reads 1 until the reset clears it. The hit is sent again after each
-  // reset and misses again well after the core's access, so a read returns 1 or 0, depending on which
-  // of its accesses the configuration side took. That the read data held still around its capture is
-  // checked by an assertion in dms_regs.
+  // clk cycle from the request to the acknowledge. The lane holds one hit that missed on a cold cache,
+  // with its fill held by the memory, so the counter reads 1 until the reset clears it. The hit is sent
+  // again after each reset and misses again well after the core is out of reset, so a read returns 1
+  // or 0, the count from before or after the reset. That the read data held still around its capture
+  // is checked by an assertion in dms_regs.
   task automatic reads_cut_by_reset();
     localparam int SHORTEST = 8;
     localparam int LONGEST = 24;
