@@ -223,8 +223,26 @@ module dms_top_tb;
       check(hit_ready == 4'b0000, $sformatf("hit_ready %b %s", hit_ready, when));
       check(!tri_ready, $sformatf("tri_ready high %s", when));
       check(res_valid == 4'b0000, $sformatf("res_valid %b %s", res_valid, when));
-      check(!axi_arvalid, $sformatf("axi_arvalid high %s", when));
+      if (rst_n) begin
+        check(!axi_arvalid, $sformatf("axi_arvalid high %s", when));
+      end
       check(!axi_rready, $sformatf("axi_rready high %s", when));
+    end
+  end
+
+  // rst_n is also the AXI interface's reset, so ARVALID must be low at every edge that samples it low.
+  // The clocking block takes both from before the edge: a process that drives rst_n at a clk edge is
+  // otherwise seen by some processes of that edge and not by others.
+  clocking port_sample @(posedge clk);
+    input rst_n, axi_arvalid;
+  endclocking
+
+  int sampled_low_edges = 0;
+
+  always @(port_sample) begin
+    sampled_low_edges = port_sample.rst_n ? 0 : sampled_low_edges + 1;
+    if (!scan_shift && !port_sample.rst_n) begin
+      check(!port_sample.axi_arvalid, $sformatf("axi_arvalid high at edge %0d of a core reset", sampled_low_edges));
     end
   end
 
@@ -675,6 +693,73 @@ module dms_top_tb;
                                                   lane, fills_seen, fills_expected));
   endtask
 
+  // One hit of lane 0 on each of six tiles that the victim sequence left uncached, with the R channel
+  // held until their fills are outstanding. The beats then come back to back with no other lane
+  // busy, and the reader must take one in every cycle once the first few have passed.
+  task automatic back_to_back_beats();
+    localparam int TILES = 6;
+    localparam int SETTLE = 4;
+    bit queued [SLOTS];
+    longint started;
+    int cycles;
+    int beats;
+    int refused;
+    int first_refused;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 8;
+    u_memory.gap_percent = 100;
+    foreach (queued[slot]) begin
+      queued[slot] = 0;
+    end
+    for (int hit = 0; hit < hit_total; hit++) begin
+      int slot;
+      slot = slot_of_hit(hit_word[hit]);
+      if (hit_lane[hit] == 0 && hit_phase[hit] == 1 && slot >= 20 && slot < 20 + TILES && !queued[slot] &&
+          hit_state[hit] == HIT_IDLE) begin
+        queued[slot] = 1;
+        hit_state[hit] = HIT_QUEUED;
+        lane_queue[0].push_back(hit);
+        hits_enqueued++;
+      end
+    end
+
+    // R held until the fills are outstanding and their bursts are due
+    started = cycle;
+    while (u_memory.outstanding(0) < 16 * TILES && cycle - started < 2000) @(posedge clk);
+    wait_cycles(10);
+    check(u_memory.outstanding(0) == 16 * TILES,
+          $sformatf("thrash: lane 0 has %0d R beats outstanding with the R channel held, %0d expected",
+                    u_memory.outstanding(0), 16 * TILES));
+    for (int id = 1; id < LANES; id++) begin
+      check(u_memory.outstanding(id) == 0, $sformatf("thrash: AXI id %0d has beats outstanding", id));
+    end
+
+    // every cycle from the first offered beat until the memory has none ready
+    u_memory.gap_percent = 0;
+    started = cycle;
+    while (!axi_rvalid && cycle - started < 100) @(posedge clk);
+    cycles = 0;
+    beats = 0;
+    refused = 0;
+    first_refused = -1;
+    while (axi_rvalid) begin
+      check(axi_rid == 2'd0, $sformatf("thrash: R beat for id %0d while only lane 0 fills", axi_rid));
+      if (axi_rready) begin
+        beats++;
+      end else if (cycles >= SETTLE) begin
+        refused++;
+        first_refused = (first_refused < 0) ? cycles : first_refused;
+      end
+      cycles++;
+      @(posedge clk);
+    end
+    $display("thrash: lane 0 took %0d R beats in %0d cycles of beats offered back to back", beats, cycles);
+    check(beats == 16 * TILES, $sformatf("thrash: %0d R beats came back to back, %0d expected", beats, 16 * TILES));
+    check(refused == 0, $sformatf("thrash: axi_rready low in %0d of %0d cycles with lane 0's beats back to back, first in cycle %0d",
+                                  refused, cycles - SETTLE, first_refused));
+    wait_traffic();
+  endtask
+
   task automatic run_thrash();
     int fills_before [LANES];
     int results_before [LANES];
@@ -694,6 +779,7 @@ module dms_top_tb;
       victim_sequence(3);
     join
     wait_traffic();
+    back_to_back_beats();
 
     // all three rounds of every lane, with slow and stalled fills
     u_memory.latency_min = 20;
@@ -706,7 +792,7 @@ module dms_top_tb;
     wait_traffic();
     end_checks();
     check_hit_counters();
-    check(u_memory.held_beats > 0, "thrash: axi_rready never held back an R beat");
+    check(u_memory.held_beats == 0, $sformatf("thrash: axi_rready held back %0d R beats", u_memory.held_beats));
 
     // Short fills and gaps in the hit stream on 20 and 28 tiles, so that slots are evicted while
     // replays are between the front end and the tags.
@@ -1315,6 +1401,7 @@ module dms_top_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit completed;
+    longint waiting_since;
     open_case("random", 0, 0);
     u_memory.latency_min = 20;
     u_memory.latency_max = 60;
@@ -1323,6 +1410,20 @@ module dms_top_tb;
     enqueue_records(1);
     phase_enabled[1] = 1;
     enqueue_hits(1, MAX_HITS);
+
+    // A minimum reset while an AR waits for axi_arready. rst_n falls between two clk edges, since its
+    // source need not run on clk.
+    u_memory.arready_low = 1;
+    waiting_since = cycle;
+    while (!axi_arvalid && cycle - waiting_since < 2000) @(posedge clk);
+    check(axi_arvalid, "core_reset: no AR went out while axi_arready was held low");
+    wait_cycles(3);
+    @(negedge clk);
+    check(axi_arvalid, "core_reset: the AR held by axi_arready was withdrawn before the reset");
+    rst_n <= 1'b0;
+    core_active <= 1'b0;
+    core_reset_tail(8);
+    u_memory.arready_low = 0;
 
     // a long reset while triangles load, with a register read that waits for the core
     wait_cycles(120);
@@ -1395,6 +1496,99 @@ module dms_top_tb;
       while (!u_loader.idle()) @(posedge clk);
       register_expect(HIT_COUNT_ADDRESS + 8'(4 * busiest), 32'h0, '1, "HIT_COUNT after the core reset");
     end
+    reads_cut_by_reset();
+  endtask
+
+  task automatic wait_held_fill(input int lane);
+    longint waiting_since;
+    waiting_since = cycle;
+    while (u_memory.outstanding(lane) < 16 && cycle - waiting_since < 500) @(posedge clk);
+    wait_cycles(4);
+    check(u_memory.outstanding(lane) == 16,
+          $sformatf("core_reset: lane %0d has %0d R beats outstanding, one held fill expected", lane,
+                    u_memory.outstanding(lane)));
+  endtask
+
+  // MISS_COUNT of one lane read while a core reset of 8 to 24 cycles, in steps of four, starts in each
+  // clk cycle from the request to the acknowledge. The lane holds one hit that missed on a cold cache,
+  // with its fill held by the memory, so the counter reads 1 until the reset clears it. The hit is sent
+  // again after each reset and misses again well after the core is out of reset, so a read returns 1
+  // or 0, the count from before or after the reset. That the read data held still around its capture
+  // is checked by an assertion in dms_regs.
+  task automatic reads_cut_by_reset();
+    localparam int SHORTEST = 8;
+    localparam int LONGEST = 24;
+    logic [31:0] value;
+    logic [7:0] address;
+    bit completed;
+    int lane;
+    int held;
+    int span;
+    int reads;
+    int before_reset;
+    int after_reset;
+
+    // a hit on a lane and slot apart from the record that every core reset loads again
+    lane = (int'(hit_lane[0]) + 1) % LANES;
+    address = MISS_COUNT_ADDRESS + 8'(4 * lane);
+    held = -1;
+    for (int hit = 0; hit < hit_total && held < 0; hit++) begin
+      if (hit_lane[hit] == lane && hit_state[hit] == HIT_DONE) begin
+        held = hit;
+      end
+    end
+    check(held >= 0, $sformatf("core_reset: lane %0d has no hit to hold", lane));
+    if (held < 0) begin
+      return;
+    end
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 2;
+    u_memory.gap_percent = 100;
+    hit_state[held] = HIT_QUEUED;
+    lane_queue[lane].push_back(held);
+    hits_enqueued++;
+
+    // the handshake's length, from a read with no reset
+    wait_held_fill(lane);
+    register_read(address, value);
+    check(value == 32'h1, $sformatf("MISS_COUNT[%0d] reads %h with one miss held", lane, value));
+    span = int'(u_registers.ack_cycle - u_registers.request_cycle) + 2;
+
+    reads = 0;
+    before_reset = 0;
+    after_reset = 0;
+    for (int length = SHORTEST; length <= LONGEST; length += 4) begin
+      for (int start = 0; start <= span; start++) begin
+        wait_held_fill(lane);
+        fork
+          begin
+            @(posedge cfg_clk);
+            u_registers.access(0, address, '0, value, completed);
+            check(completed && (value == 32'h1 || value == 32'h0),
+                  $sformatf("MISS_COUNT[%0d] read cut by a %0d-cycle core reset from cycle %0d of the handshake returned %h, 1 or 0 expected",
+                            lane, length, start, value));
+            before_reset += (completed && value == 32'h1) ? 1 : 0;
+            after_reset += (completed && value == 32'h0) ? 1 : 0;
+          end
+          begin
+            @(posedge cfg_clk);
+            repeat (start) @(posedge clk);
+            core_reset(length);
+          end
+        join
+        reads++;
+      end
+    end
+    $display("core_reset: %0d reads of MISS_COUNT[%0d] cut by a core reset, %0d returned the count before it, %0d after it",
+             reads, lane, before_reset, after_reset);
+    check(before_reset > 0 && after_reset > 0, "core_reset: the reads cut by a core reset did not return both counts");
+
+    // the held fill lands and the hit completes
+    u_memory.gap_percent = 0;
+    while (!u_loader.idle()) @(posedge clk);
+    wait_traffic();
+    end_checks();
+    check_hit_counters();
   endtask
 
   task automatic cfg_reset_pulse(input int length);
