@@ -90,14 +90,17 @@ tile, with a broken link that must fail its chain. CI runs it through `.ci/run`.
 
 Other targets: `make model` (Murphi, outside CI), `make cases`; the stages `tile-synth` to
 `tile-final` and `top-synth` to `top-final`, with an ECO stage (`tile-eco`, `top-eco`) between
-route and final that mends the last setup and hold misses by threshold swaps, which move no wire;
-`make tile-views` (the tile's hand-off views from its final database) and `tile-views-early` (from
-its clock tree, which the top's floorplan and placement use so that the top can start while the
-tile routes); `make signoff` (both levels to GDS, `signoff run` on each, then the project's own
-scripts); `make views` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC and scan chains of
-both levels in `build/views/`); `scan-sim-top`; `flat-timing` and `check-targets` on the final
-databases; `make pictures`. Build results go to `build/`. `make signoff` and `make views` have not
-yet been run to their end, since no stitched level has a final database.
+route and final that mends the last setup and hold misses by threshold swaps, which move no wire,
+and then, where misses or slew violations are left, by new and resized cells whose nets alone are
+routed again; `make tile-views` (the tile's hand-off views from its final database),
+`tile-views-place` (from its clock tree stage, on which the top is floorplanned and placed while
+the tile routes) and `tile-views-early` (from its route stage, on which the top's clock tree is
+built and routed); `make signoff` (both levels to GDS, `signoff run` on each, then the project's
+own scripts); `make views` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF extracted from the
+final database, SDC and scan chains of both levels in `build/views/`); `scan-sim-top`;
+`flat-timing` and `check-targets` on the final databases; `make pictures`. Build results go to
+`build/`. `make signoff` and `make views` have not yet been run to their end, since the top has no
+final database.
 
 ## Own checks beside sign-off
 
@@ -120,81 +123,39 @@ route-check-bad` puts a cell onto another in the routed tile, and the step refus
 Every check that a whole `signoff run` still fails is listed, with its reason, in `signoff/pending`.
 In short:
 
-- The stitched tile: a whole `signoff run` on its final database passes (sign-off run 4,
-  tile_ir_1). Run 3 failed only the static IR drop (3.18% on VDD, 3.89% on VSS against 1%),
-  because the tile was fed only where the top's M8 channel straps happened to cross its M5
-  stripes; the top's grid now gives each tile four M8 rows a rail of its own (0.80% and 0.85%).
-  The ECO routes to 0 violations now that the clock tree's non-default rules are cleared before
-  its detailed route (tile_route_9). Over the whole die `check_drc` in a new session reads 441
-  small markers on the route stage's database that the router's count did not hold
-  (tile_route_8); sign-off's drc on 36 of the 112 windows and its routing check pass. One control
-  mutant survives inside the passing mutants check: `rst_n_q` stuck at 1 in the reset of
-  `corner_valid_q` (mutant 98). The bench's midreset run resets the core six times with corners in
-  flight and does not catch it; with the interface's minimum reset of 8 cycles the shift register
-  empties before reset ends, and only a reset shorter than the top allows would show it
-  (tile_ir_1).
-- The top (top_cts_4 to top_cts_6): placement 14, with the scan ports' registers fixed at their
-  pins, meets the placement bound at -41.6 ps. In clock tree try H the tree builder's
-  register tree spread over -47.5 to +173.0 ps around the mean at SS: with obstruction awareness
-  it moved the branch points that fell on tiles and SRAMs into the channel down the middle of the
-  die, so one branch ran 300 um south and back, and 46 long wires got buffers after the tree was
-  balanced (top_cts_6). Hold before repair was -207.8 ps (10,456 endpoints in a replay of try H), and try G's hold
-  repair stopped at -181.9 ps (RSZ-0064). The top's tree is now built without obstruction
-  awareness (`flow/split_clock_gates.tcl`). In a scratch tree on the same placement that gives
-  7 long wires and a register tree of -33.3 to +88.2 ps, and after the later steps, before repair,
-  setup -627.1 ps on 2,390 endpoints and hold -160.9 ps on 8,760 endpoints. The SRAM clock pins
-  now get drivers of their own like the tiles' (`flow/block_clocks.tcl`), which in the same
-  replay took the hold misses to 8,040 endpoints (TNS -274.9 to -225.8 ns) and the SRAM
-  write-data misses from -117.5 to -95.0 ps. Gate groups up to 168.8 ps late, which gate balance
-  can only delay further, remain (top_cts_6). Clock tree try I ran on the scripts before the SRAM
-  change: setup repair ended at -112.2 ps, and hold repair took -191.3 ps to -140.8 ps with
-  2,729 buffers (RSZ-0064, about 55 minutes). The stage finished in about 2 h 55 min at setup
-  -112.7 ps (TNS -11.6 ns) and hold -110.4 ps (TNS -105.4 ns), register skew 219.9 ps at SS. Routing, GDS and sign-off are open. A global route of placement 14 in a scratch session
-  overflowed in 10,007 global cells, 85% of it on M6 over the tiles: the global router reads the
-  tile's full M5 obstruction as taking five of the nine M6 tracks above it (top_route_1). For
-  global routing the tiles now carry that obstruction as a block-level one
-  (`flow/top_tile_masters.tcl`), which took the same probe to 1,673 cells (3,045 in total) at three congestion iterations and
-  to none at the default iterations. The route stage itself, run in a scratch session on try I's
-  database, needed 30 extra congestion iterations (about 95 minutes at 2 threads) for a global
-  route with no overflow, at setup -361.0 ps (TNS -305.9 ns); its `repair_design` took about
-  50 minutes (top_route_2). Read there: every stage read its constraints right after its
-  database, before any parasitics, so the port budgets counted from a register 103 ps late
-  against the mean (at the placement estimate -229.2 ps, TNS -98.7 ns, against -134.4 ps and
-  -23.3 ns with the constraints read after the estimate). The top's clock tree stage now reads
-  them again once its clock steps are done, its route stage after each estimate, and the ECO
-  stage after the parasitics (`flow/block_clocks.tcl`, `flow/settings/dms_top.route.tcl`,
-  `flow/eco.tcl`). Clock tree try K on those scripts finished at setup -141.5 ps (TNS -24.0 ns)
-  and hold -86.2 ps (TNS -17.2 ns at FF) with 22,524 hold buffers (top_route_2). Its route stage
-  read -417.5 ps at global route and -261.3 ps after repair_design and was stopped in setup
-  repair: a few thousand nets were pushed around local congestion at the SRAM pin edges and in the
-  channels onto M2 and M3 (the worst, 378 um of guide for pins 187 um apart). A global route with
-  `-resistance_aware -critical_nets_percentage 10` read -28.9 ps in a scratch probe and in the
-  route stage (top_route_3, top_route_4). Its `repair_design` stopped on EST-0104 (inconsistent
-  parasitics state): the tiles' master swap for global routing came after the first parasitics
-  estimate, which leaves their nets marked invalid. With the swap first, the stage's repair runs:
-  setup repair ends at -44.0 ps on 34 endpoints, and hold repair starts at -95.4 ps on 1,719
-  endpoints (top_route_4). The top's detailed route has not run. Registers on port paths: 182 were 20 to 128.3 ps late
-  against the mean in try H, and 154 (up to 84.1 ps) in the scratch replay without obstruction
-  awareness.
-  Placement 15, on the grid with M8 rows over the tiles and the routed tile's views, and its
-  clock tree try L (top_cts_7): the stage ends at setup -118.6 ps (TNS -41.3 ns) and hold -132.5
-  ps (TNS -81.0 ns); its hold repair stopped with `RSZ-0064` from -249.0 ps on 10,663 endpoints.
-  Its route stage reached a global route with no overflow in 51 minutes at -41.8 ps (TNS -3.1
-  ns), hold -107.4 ps (TNS -44.4 ns), and was stopped in its repair. The worst hold paths end on
-  gated registers whose gates sit behind the tree builder's own delay buffers, up to 220 ps of
-  them. In scratch tries on placement 15, bypassing every delay buffer with only gates below it
-  and balancing the gates again took the latest gate group from +224.3 to +131.3 ps, setup before
-  repair from -453.2 to -391.0 ps, hold from -151.9 to -114.8 ps, and the port registers beyond
-  20 ps from 144 to 88, but hold TNS only by 3% (top_cts_7); the clock tree stage now does so and
-  has not yet run with it.
-- The top's and the tile's feed points for the IR check are generated from the top's power grid
-  (`make power-sources`, signoff/*.power.toml); the tile's ir check passes on them (above), the
-  top's has not run.
-- The top's own logic is 113,300 cells against the specification's planned 38,000, so its size
-  check fails. The tile is 39,558 cells against the 26,000 estimate. `TILES_PER_LANE` stays 3.
-- The bench's victim-choice check covers one hit in flight; skipping a slot held by a replay,
-  wrapping the pointer and a miss with no victim rest on the result checks of the other runs.
-- The RTL is not frozen: the top's clock tree and routing have yet to run to their end on it, and
-  may call for last changes. The last change (935ad20) opens the lanes' result stage gate on the
-  registered grant, from top clock tree try D's worst path. Coverage on 935ad20: 100% of 1,091
-  lines and 359 branches, no exclusions; mutants 30 of 30 and 20 of 20 (function run, 935ad20).
+- The top is being laid out again on the RTL of c8ed717, whose three repairs are recorded in
+  top_rtl_1: `axi_arvalid` is gated by `rst_n` itself, so it is low at every edge of a reset; the
+  core's half of the register handshake takes no core reset, so a read cut by one is performed
+  once and its data holds while the configuration side takes it; and each lane has three fill
+  credits, so it takes an R beat in every cycle. The top's last complete clock tree stage (try L,
+  placement 15, on the RTL of 935ad20) ended at setup -118.6 ps and hold -132.5 ps (TNS -81.0
+  ns), and its route stage reached a global route with no overflow at -41.8 ps and hold -107.4 ps
+  before it was stopped (top_cts_7). Hold is the top's main risk: in try L the registers'
+  clock arrivals spread over 280.1 ps at SS, and the registers behind clock gates arrived up to
+  224.3 ps late. The clock tree stage now bypasses the tree builder's delay buffers in front of
+  late gates, which in a scratch tree took the latest gate group to +131.3 ps but hold TNS only 3%
+  lower (top_cts_7). The top's detailed route, ECO, GDS, sign-off run and flat timing have not
+  run.
+- The tile's hold margin: the tile that the top read so far signed off at +1.0 ps of hold (sign-off
+  run 4, tile_ir_1) after an ECO that aimed at +1 ps. The ECO now aims at the tile's own 6 ps, which
+  flat timing of a top can need, and the route stage's hold repair at 12 ps; the tile is being laid
+  out again on those settings (`tile_hold_margin` in `signoff/pending`).
+- Over the whole die `check_drc` in a new session read 441 small markers on a route stage database
+  of the tile that the router's count did not hold (tile_route_8); sign-off's drc on 36 of the 112
+  windows and its routing check pass.
+- Mutants that survive inside passing mutants checks, each equivalent under the interface's rules:
+  in the tile, `rst_n_q` stuck at 1 in the reset of `corner_valid_q` (mutant 98; with the minimum
+  reset of 8 cycles the shift register empties before reset ends, tile_ir_1); in the top,
+  `!cfg_ack_q` stuck at 1 in the register block's read capture (mutant 91; only a requester that
+  raises `reg_req` again before `reg_ack` falls, which the handshake forbids, would show it,
+  top_rtl_1).
+- Coverage reaches 361 of the 362 branches: the reader's skid buffer never holds a beat now that a
+  lane has three credits, so the branch that reads it is not reached (top_rtl_1).
+- The bench: the victim-choice check covers one hit in flight, and skipping a slot held by a
+  replay, wrapping the pointer and a miss with no victim rest on the result checks of the other
+  runs. The register read checks compare values, so a rewrite with the same value passes, and the
+  reset sweep takes 5 of the 17 lengths from 8 to 24 cycles (top_rtl_1).
+- The top's own logic was 113,439 cells at synthesis on 935ad20 against the specification's planned 38,000, so
+  its size check fails. The tile is 39,558 cells against the 26,000 estimate. `TILES_PER_LANE`
+  stays 3.
+- The RTL is not frozen: the top's clock tree and routing have yet to run to their end on it.
