@@ -175,9 +175,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} continue
-    set out [[$inst findITerm Y] getNet]
-    if {$out eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} continue
-    set below [gates_below $out]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} continue
+    set below [gates_below $output_net]
     if {![llength $below]} continue
     set least 1e9
     foreach gate $below {
@@ -206,10 +206,10 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach gate $below {
       dict set touched [$gate getName] 1
     }
-    set in [[$inst findITerm A] getNet]
-    set out [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
     set loads {}
-    foreach iterm [$out getITerms] {
+    foreach iterm [$output_net getITerms] {
       if {[$iterm getInst] ne $inst} {
         lappend loads $iterm
       }
@@ -217,9 +217,9 @@ for {set round 1} {$round <= 3} {incr round} {
     odb::dbInst_destroy $inst
     foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $in
+      $iterm connect $input_net
     }
-    odb::dbNet_destroy $out
+    odb::dbNet_destroy $output_net
     incr bypassed
   }
 
