@@ -438,3 +438,30 @@ level; ``signoff run --record`` writes it.
      - 0
      - not routed
      - n/a
+   * - top placement 16 (top_cts_8)
+     - dms_top
+     - placement on the RTL of c8ed717 and the tile's clock-tree views
+     - -4.8
+     - -9.4
+     - -23.7
+     - n/a
+     - not routed
+     - 19,644.4 (cells)
+   * - top clock tree on placement 16, scratch (top_cts_8)
+     - dms_top
+     - clock tree stage with the tile's clock-tree views; repairs ran, stopped at its figures
+     - -93.7
+     - n/a
+     - -108.9
+     - n/a
+     - not routed
+     - n/a
+   * - tile back end 10 (tile_route_10)
+     - dms_tile
+     - route stage, hold repair at 12 ps; in its reroute round at the record
+     - 0.0 (global route)
+     - 0
+     - 6.9 (global route)
+     - 0
+     - 31 after iteration 12
+     - n/a

@@ -6,18 +6,18 @@ bilinearly filtered height texture, and returns the displaced positions to the i
 is one ASAP7 hard macro at 1.0 GHz: a control top (`dms_top`) with four lanes, 24 SRAMs and one AXI4
 read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 
-![dms_top placed (placement 15, tile_ir_1): tiles in lane groups with four M8 supply rows each, SRAM columns, lane logic in 24 um strips and the tile channels, the north-east keep-out](runs/dms_top_place.png)
+![dms_top placed (placement 16, top_cts_8): tiles in lane groups with four M8 supply rows each, SRAM columns, lane logic in 24 um strips and the tile channels, the north-east keep-out](runs/dms_top_place.png)
 
 ![dms_tile routed and filled (tile_route_9, ECO 4)](runs/dms_tile_final.png)
 
-The design is **not signed off**. The stitched tile has been taken through scan, the clock tree,
-routing, its ECO, fill and GDS, and a whole `signoff run` of it gives `SIGNOFF PASS dms_tile: 26
-passed` (sign-off run 4, tile_ir_1), with feed points from the top's grid that now has M8 rows of
-its own over each tile. The top is placed again on that grid and on the routed tile's views
-(placement 15, tile_ir_1); its clock tree (try L) ends at setup -118.6 ps and hold -132.5 ps, and
-its route stage reaches a global route with no overflow at -41.8 ps (top_cts_7). The clock tree
-stage now bypasses the tree builder's delay buffers in front of late clock gates, which has not yet
-run as a stage. The top's detailed route, GDS and sign-off run are open.
+The design is **not signed off**. The stitched tile was taken through scan, the clock tree,
+routing, its ECO, fill and GDS, and a whole `signoff run` of it gave `SIGNOFF PASS dms_tile: 26
+passed` (sign-off run 4, tile_ir_1), with hold at +1.0 ps after an ECO that aimed at 1 ps. The tile
+is being laid out again with its route stage's hold repair at 12 ps and its ECO at its own 6 ps
+margin (tile_route_10). The top's RTL has three repairs (top_rtl_1) and is placed again on the
+tile's clock-tree views (placement 16, setup -4.8 ps at placement); a scratch clock tree stage on it
+ended its repairs at setup -93.7 ps and hold -108.9 ps (top_cts_8). The top's clock tree stage on
+the routed tile's views, its route, ECO, GDS and sign-off run are open.
 
 ## Targets and measured results
 
@@ -27,9 +27,9 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +2.4 ps at SS, hold +1.0 ps at FF, both modes, every corner (sign-off runs 3 and 4, tile_route_9, tile_ir_1); extracted after the route stage -32.8 ps and -5.6 ps, closed by the ECO (125 threshold swaps, 15 hold buffers) | tile_route_9, tile_route_8 | e4d312d, 7f79e2b |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 14 on the RTL of 935ad20, with the scan port registers at their pins: -41.6 ps, TNS -137.2 ps (meets the bound; worst from `res_ready[2]` through lane 2's result pin multiplexers). Clock tree try G: setup repair from -146.3 ps to -86.2 ps (893 endpoints), worst on the same path; try I (tree without obstruction awareness): -112.7 ps, TNS -11.6 ns at the end of the stage, worst at lane 3's result pin registers; try K (port budgets from the register nearest the finished tree's mean): -141.5 ps, TNS -24.0 ns at the end of the stage; its route stage: -417.5 ps at global route, -261.3 ps after repair_design (2,756 endpoints), stopped (detours at the global route); its route stage with resistance-aware layer assignment: -28.9 ps (TNS -2.5 ns) at global route, -44.0 ps on 34 endpoints after setup repair; detailed routing open. Placement 15 (grid with M8 rows over the tiles, routed tile's views): -131.1 ps, TNS -559.0 ps, worst on the same path family (lane 2's result pin registers from `res_ready[2]`); its clock tree try L: -118.6 ps, TNS -41.3 ns at the end of the stage; its route stage: -41.8 ps, TNS -3.1 ns at global route | top_cts_4 (placement 14, try G), top_cts_6 (try I), top_route_2 (try K), top_route_3, top_route_4, tile_ir_1 (placement 15), top_cts_7 (try L) | 4f47fb0, 8432fca, 1a5c3b4, 28e717a, 44a0ad3 |
-| hold at FF | 8 ps uncertainty, no violation | stitched tile +1.0 ps at sign-off (tile_route_9); top -68.9 ps at the route stage's global route, -95.4 ps on 1,719 endpoints after its setup repair, hold repair running (top_route_4); try K -86.2 ps, TNS -17.2 ns after the clock tree stage with 22,524 hold buffers; try L -132.5 ps, TNS -81.0 ns after the clock tree stage, -107.4 ps, TNS -44.4 ns at its global route (open) | tile_route_9, top_route_4, top_route_2, top_cts_7 | 88c15d4, 28e717a, 1a5c3b4, 44a0ad3 |
-| throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run | 9324005 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top: a scratch clock tree on placement 16 reads -108.9 ps, TNS -81.8 ns after its hold repair (`RSZ-0064`); SRAM write data, scan inputs and port registers behind late gates hold most of the misses (top_cts_8) | tile_route_9, tile_route_10, top_cts_8 | dd44524, 135c952 |
+| throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.2% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_9, top_cts_4 (placement 14) | e4d312d, 4f47fb0 |
 | tile utilization | 58% | 58.0% of the core by synthesized area; 74.0% final, with taps, scan, tree and hold buffers (`scripts/check_targets.tcl`) | tile_route_1, tile_route_9 | 76104de, 88c15d4 |
@@ -41,8 +41,8 @@ figure names the run in `runs/` that made it.
 | layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 48,512 signal nets routed, highest M5 (target check; sign-off's routing check passes); top not routed | tile_route_9 | e4d312d |
 | tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off runs 2 and 3; drc also passes three further draws of 36 windows (`--only drc --seed 2`, `3`, `4`) | tile_route_9 | e4d312d, 7f79e2b |
 | port budgets, constraints | the specification's limits | pass in the stitched tile's whole run; the top's early run passes | tile_route_9, CI check | e4d312d |
-| RTL coverage | 90% of lines and branches | 100% and 100%, no exclusions | function run | 935ad20 |
-| mutants | 85% of 30, 70% of 20 in control | top: 30 of 30 and 20 of 20 caught (function run); tile: 30 of 30 and 19 of 20 caught, control mutant 98 surviving (see open items) | function run, tile_ir_1 (sign-off run 4) | 935ad20, a5b8e98 |
+| RTL coverage | 90% of lines and branches | 100% of 1,095 lines, 361 of 362 branches (the reader's skid-buffer read, which three credits leave unreached), no exclusions | function run on 321c009 (top_rtl_1) | c8ed717 |
+| mutants | 85% of 30, 70% of 20 in control | top: 30 of 30 and 19 of 20 caught, control mutant 91 surviving (function run on 321c009, top_rtl_1); tile: 30 of 30 and 19 of 20 caught, control mutant 98 surviving (see open items) | top_rtl_1, tile_ir_1 (sign-off run 4) | c8ed717, a5b8e98 |
 | scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift (1,977 to 1,978 on the final netlist, `make scan-sim-tile SCAN_STAGE=final`, tile_route_9); one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
 | static IR drop | 1% tile, 2% top | stitched tile 0.80% on VDD, 0.85% on VSS, fed by four M8 rows a rail over each tile (sign-off run 4; 3.18% and 3.89% with the three rows of the channel straps, run 3); top not run | tile_ir_1, tile_route_9 | 44a0ad3, 472c3e1 |
 | tile power | | 19.8 mW (sign-off's power check, stitched tile, runs 3 and 4) | tile_route_9, tile_ir_1 | e4d312d |
