@@ -104,4 +104,4 @@ behind late gates most of the input ports' misses. Why the hold repair stops (``
 not been read on a path; 743 endpoints still missed setup when it ran.
 
 Not run: the stage on the routed tile's views, the route stage, and any repair of these classes.
-The picture of placement 16 was written by `make pictures`' commands for the top, with the tile's clock-tree LEF (`build/dms_tile/views_place`) in place of the final one, which did not exist yet.
+The picture of placement 16 was written with the top's commands of `make pictures`, with the tile's clock-tree LEF (`build/dms_tile/views_place`) in place of the final one, which did not exist yet.
