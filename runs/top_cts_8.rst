@@ -105,3 +105,20 @@ not been read on a path; 743 endpoints still missed setup when it ran.
 
 Not run: the stage on the routed tile's views, the route stage, and any repair of these classes.
 The picture of placement 16 was written with the top's commands of `make pictures`, with the tile's clock-tree LEF (`build/dms_tile/views_place`) in place of the final one, which did not exist yet.
+
+A probe of the hold repair
+--------------------------
+
+On the same pre-repair database in a scratch session, ``repair_design`` and the setup repair as in
+the stage (-91.1 ps), then the stage's hold repair with ``-verbose``: it took one endpoint an
+iteration, 10,336 iterations in all, and ended with ``RSZ-0064`` at -108.9 ps and TNS -82.1 ns
+(from -136.6 ps, TNS -232.5 ns). The worst endpoint got one hold buffer early in the pass and was
+not visited again::
+
+  lane[0].u_results.stage_data_q_reg[119]/QN (SDFHx1)   launch clock 424.6 ps at FF, gated (stage gate of lane 0)
+  hold42232/Y (BUFx2_ASAP7_75t_R)
+  lane[2].u_front.hit_stage_data_q_reg[12]/SI           capture clock behind delaybuf_123 to delaybuf_125
+
+So one pass of the repair mends each endpoint only in part, and the scan chain links registers of
+different lanes whose clocks differ by the tree builder's delay buffers on register branches.
+Further passes and the chain's order have not been tried.
