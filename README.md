@@ -127,15 +127,14 @@ In short:
   top_rtl_1: `axi_arvalid` is gated by `rst_n` itself, so it is low at every edge of a reset; the
   core's half of the register handshake takes no core reset, so a read cut by one is performed
   once and its data holds while the configuration side takes it; and each lane has three fill
-  credits, so it takes an R beat in every cycle. The top's last complete clock tree stage (try L,
-  placement 15, on the RTL of 935ad20) ended at setup -118.6 ps and hold -132.5 ps (TNS -81.0
-  ns), and its route stage reached a global route with no overflow at -41.8 ps and hold -107.4 ps
-  before it was stopped (top_cts_7). Hold is the top's main risk: in try L the registers'
-  clock arrivals spread over 280.1 ps at SS, and the registers behind clock gates arrived up to
-  224.3 ps late. The clock tree stage now bypasses the tree builder's delay buffers in front of
-  late gates, which in a scratch tree took the latest gate group to +131.3 ps but hold TNS only 3%
-  lower (top_cts_7). The top's detailed route, ECO, GDS, sign-off run and flat timing have not
-  run.
+  credits, so it takes an R beat in every cycle. Placement 16 reads -4.8 ps of setup. A scratch
+  clock tree stage on it, with the tile's clock-tree views, ended its repairs at setup -93.7 ps
+  and hold -108.9 ps (TNS -81.8 ns, `RSZ-0064`). Hold is the top's main risk: before repair 8,959
+  endpoints miss at FF, most of the TNS on the SRAMs' write data (2,300 endpoints) and the scan
+  inputs (4,799), with the registers behind clock gates still up to 105.2 ps later than the
+  ungated ones after gate balance; one pass of the hold repair mends each endpoint only in part
+  (top_cts_8). The top's clock tree stage on the routed tile's views, its route, ECO, GDS,
+  sign-off run and flat timing have not run.
 - The tile's hold margin: the tile that the top read so far signed off at +1.0 ps of hold (sign-off
   run 4, tile_ir_1) after an ECO that aimed at +1 ps. The ECO now aims at the tile's own 6 ps, which
   flat timing of a top can need, and the route stage's hold repair at 12 ps; the tile is being laid
