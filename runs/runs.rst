@@ -458,7 +458,7 @@ level; ``signoff run --record`` writes it.
      - n/a
    * - tile back end 10 (tile_route_10)
      - dms_tile
-     - route stage, hold repair at 12 ps; in its reroute round at the record
+     - route stage, hold repair at 12 ps; in its reroute round (233 markers after its iteration 5)
      - 0.0 (global route)
      - 0
      - 6.9 (global route)

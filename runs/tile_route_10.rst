@@ -37,3 +37,9 @@ against 17,913, 4,892, 3,676, 518, 226, 138, 98, 28, 21, 20, 10 and 10 in tile b
 The one reroute round (``flow/reroute.tcl``) then started on 110 nets, 27 of them clock nets of
 the result entries, with the router's first iteration over the whole tile again (1,616 violations
 at 90% of it).
+
+The round's iterations went 1,845, 669, 558, 426, 308 and 233 violations (iterations 0 to 5, 10
+to 15 minutes each), so the round, which reroutes the whole tile from the router's first
+iteration, costs about as much as the stage's own last iterations and ends near where they did.
+The stage was still in the round at the record; the ECO at 6 ps, the final stage and sign-off have
+not run on this tile.
