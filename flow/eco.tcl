@@ -203,45 +203,6 @@ proc swap_rounds {pass} {
 }
 swap_rounds ""
 
-# The detailed router, on a routed database, can stop on a pin for which it
-# finds no access point (DRT-1231), on a net that the repair did not touch:
-# the tile's ECO stage of tile back end 8 stopped so in the router's
-# iteration 2, on the scan enable pin of a result register, as both routes
-# from a saved database of tile back end 7 had. The net on each such pin
-# then loses its wire too, and the detailed route runs again, at most three
-# times in all.
-proc eco_detailed_route {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route_rounds $report} result]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return $result
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= 3 || ![llength $pins]} {
-      error $result
-    }
-    set nets {}
-    foreach {match pin} $pins {
-      if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term]} {
-        error "pin name not read: $pin"
-      }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
-        error "no net found on $pin"
-      }
-      set net [[$inst findITerm $term] getNet]
-      if {[lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-        figure "detailed route attempt $attempt stopped: no access point for $pin; its net [$net getName] loses its wire"
-      }
-    }
-    destroy_wires $nets
-  }
-}
-
 # repair with new cells, where the swaps left misses or a pin's slew is over
 # its limit at either corner on the extracted parasitics
 set setup_worst [sta::worst_slack -max -scene ss]
@@ -355,7 +316,7 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_target || $slew_violations > 0} 
       $net setNonDefaultRule NULL
     }
   }
-  set violations [eco_detailed_route $out/eco_drc.rpt]
+  set violations [detailed_route_attempts $out/eco_drc.rpt]
   if {$violations > 0} {
     write_db $out/$design.drc.odb
     error "the ECO's detailed route leaves $violations violations, see $out/eco_drc.rpt"

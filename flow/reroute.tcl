@@ -172,38 +172,68 @@ proc destroy_wires {nets} {
 }
 
 # Detailed routing of what has no wire, then rounds on the nets of the
-# markers left; returns the count of violations at the end. The database is
-# written before the rounds (DESIGN.drc.odb), since each round runs the
-# router's first iteration over the whole die again (10 minutes on the tile,
-# tile back end 3) and a stopped run would lose the route. A clock net in a
-# marker loses the tree's non-default rule (double spacing) before it is
-# routed again: the tile's last short lay between a signal pin and two clock
-# root nets that carried it.
+# markers left; returns the count of violations at the end. The database and
+# the router's report are written before the rounds (DESIGN.drc.odb and
+# ROUTE_drc_first.rpt beside the report), since each round runs the router's
+# first iteration over the whole die again (16 minutes on the tile, tile
+# back end 10) and a stopped run would lose the route; with resume set, the
+# rounds start from that database, already read, and that report. A clock
+# net that a marker names loses the tree's non-default rule (double spacing)
+# before it is routed again: the tile's last short lay between a signal pin
+# and two clock root nets that carried it.
 #
-# A round takes the nets that the markers name and those of the cells with a
-# pin within 0.1 um of a marker, which move first (move_cells_at_boxes).
-proc detailed_route_rounds {report} {
-  detailed_route -output_drc $report -droute_end_iter $::droute_end_iterations -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  figure "detailed route: $violations violations"
-  if {$violations > 0} {
-    write_db $::out/$::design.drc.odb
+# Round 1 takes the nets that the markers name; no cell moves. Later rounds
+# take those and the nets of the cells with a pin within 0.1 um of a marker,
+# which move first (move_cells_at_boxes). In tile back end 10 the first
+# detailed route left 28 markers in one area of 27 by 12 um. A round that
+# moved the 30 cells beside them (up to 9 um, away from their nets' guides)
+# and routed their 110 nets again began at 1,921 markers and was at 248 after
+# six iterations; one that routed again the 296 nets with a guide over a
+# marker, moving no cell, began at 3,736 and 4,763 markers.
+proc detailed_route_rounds {report {resume 0}} {
+  set first [file rootname $report]_first.rpt
+  if {$resume} {
+    if {![file exists $first]} {
+      error "no report of the saved route ($first)"
+    }
+    file copy -force $first $report
+    set source [open $report]
+    set violations [regexp -all -line {^violation type} [read $source]]
+    close $source
+    figure "rounds from the first detailed route's report: $violations violations"
+  } else {
+    detailed_route -output_drc $report -droute_end_iter $::droute_end_iterations -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    figure "detailed route: $violations violations"
+    if {$violations > 0} {
+      write_db $::out/$::design.drc.odb
+      file copy -force $report $first
+      set ::detailed_route_saved 1
+    }
   }
   set margin [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   for {set round 1} {$violations > 0 && $round <= $::droute_repair_rounds} {incr round} {
-    set nets [violation_nets $report]
-    foreach net [move_cells_at_boxes [violation_boxes $report] $margin] {
+    set named [violation_nets $report]
+    set boxes [violation_boxes $report]
+    set nets $named
+    set more {}
+    if {$round > 1} {
+      set more [move_cells_at_boxes $boxes $margin]
+    }
+    foreach net $more {
       if {[lsearch -exact $nets $net] < 0} {
         lappend nets $net
       }
     }
     if {![llength $nets]} break
-    set names {}
-    foreach net $nets {
-      lappend names [$net getName]
+    foreach net $named {
       if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
       }
+    }
+    set names {}
+    foreach net $nets {
+      lappend names [$net getName]
     }
     figure "reroute round $round: [llength $nets] nets: [join $names { }]"
     destroy_wires $nets
@@ -212,4 +242,50 @@ proc detailed_route_rounds {report} {
     figure "detailed route after reroute round $round: $violations violations"
   }
   return $violations
+}
+
+# The detailed router, on a routed database read from disk, can stop on a
+# pin for which it finds no access point (DRT-1231), on a net that was not
+# touched: the tile's ECO stage of tile back end 8 stopped so in the router's
+# iteration 2, on the scan enable pin of a result register, as both routes
+# from a saved database of tile back end 7 had, and the rounds of tile back
+# end 10, resumed from the saved route, stopped so in their first iteration.
+# The net on each such pin then loses its wire too, and the detailed route
+# runs again, at most $detailed_route_attempts times in all; where the stop came in a round,
+# the rounds start again from the first route's report, on the wires left.
+set detailed_route_attempts 6
+proc detailed_route_attempts {report {resume 0}} {
+  set block [ord::get_db_block]
+  set ::detailed_route_saved 0
+  for {set attempt 1} {1} {incr attempt} {
+    if {$::detailed_route_saved} {
+      set resume 1
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route_rounds $report $resume} result]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $result
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= $::detailed_route_attempts || ![llength $pins]} {
+      error $result
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term]} {
+        error "pin name not read: $pin"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+        error "no net found on $pin"
+      }
+      set net [[$inst findITerm $term] getNet]
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+        figure "detailed route attempt $attempt stopped: no access point for $pin; its net [$net getName] loses its wire"
+      }
+    }
+    destroy_wires $nets
+  }
 }

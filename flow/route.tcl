@@ -7,10 +7,29 @@ source flow/load.tcl
 source flow/settings/$design.route.tcl
 source flow/reroute.tcl
 # FLOW_RESUME=global starts from the database saved after global route and
-# its repair, so that only detailed routing runs again.
-set resume [expr {[info exists ::env(FLOW_RESUME)] && $::env(FLOW_RESUME) eq "global"}]
-if {$resume} {
+# its repair, so that only detailed routing runs again; FLOW_RESUME=detailed
+# starts from the database saved after the first detailed route
+# (DESIGN.drc.odb), so that only its rounds run again.
+set resume_from [expr {[info exists ::env(FLOW_RESUME)] ? $::env(FLOW_RESUME) : ""}]
+if {$resume_from ni {"" global detailed}} {
+  error "FLOW_RESUME is global, detailed or unset, not $resume_from"
+}
+set resume [expr {$resume_from ne ""}]
+if {$resume_from eq "global"} {
   read_db $out/$design.global.odb
+} elseif {$resume_from eq "detailed"} {
+  read_db $out/$design.drc.odb
+  # the figures up to the first detailed route stay; a stopped round's go
+  set source [open $out/$stage.txt]
+  set lines [split [string trim [read $source]] "\n"]
+  close $source
+  set last [lsearch -regexp $lines {^detailed route: \d+ violations$}]
+  if {$last < 0} {
+    error "no first detailed route in $out/$stage.txt"
+  }
+  set source [open $out/$stage.txt w]
+  puts $source [join [lrange $lines 0 $last] "\n"]
+  close $source
 } else {
   read_db $level_out/cts/$design.odb
 }
@@ -54,7 +73,9 @@ proc route_globally {args} {
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {$resume} {
+if {$resume_from eq "detailed"} {
+  # the saved database keeps its guides and wires
+} elseif {$resume_from eq "global"} {
   route_globally
   estimate_parasitics -global_routing
   timing_figures "resumed after repair"
@@ -90,7 +111,7 @@ if {$resume} {
 }
 
 # detailed route, then rounds on the nets of the markers left (flow/reroute.tcl)
-set violations [detailed_route_rounds $out/route_drc.rpt]
+set violations [detailed_route_attempts $out/route_drc.rpt [expr {$resume_from eq "detailed"}]]
 
 # Antennas. The kit's technology LEF has no antenna rules, and it has no
 # diode cell, so a violation found here can only stop the stage.

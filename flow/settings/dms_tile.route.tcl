@@ -8,15 +8,16 @@
 # north edge, while M5 carried 9% of its capacity (GRT-0704 proposed 0.02).
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.25}
 # Iterations of the detailed router, then rounds that route again only the
-# nets of the markers left (route.tcl). The tile of 6049238 reached one
+# nets at the markers left (flow/reroute.tcl). The tile of 6049238 reached one
 # violation at iteration 12 and kept it to iteration 53, and the stitched tile
-# kept one from iteration 12 to 16 (tile back end 3). Each round starts again
-# from the router's first iteration over the whole tile and runs to the same
-# cap (16 iterations in round 1 of tile back end 3), and an iteration took 15
-# to 52 minutes at 10 threads in tile back end 5, so the cap is 12 and there
-# is one round.
+# kept one from iteration 12 to 16 (tile back end 3); an iteration took 15 to
+# 52 minutes at 10 threads in tile back end 5, so the cap is 12. Each round
+# starts again from the router's first iteration over the whole tile (16
+# minutes at 8 threads, tile back end 10). Round 1 routes again the nets
+# that the markers name; round 2, if any marker is left, also moves the
+# cells at them.
 set droute_end_iterations 12
-set droute_repair_rounds 1
+set droute_repair_rounds 2
 # Hold repair at global route aims 6 ps past the tile's own margin. The
 # extracted parasitics read the worst scan inputs 11 ps below the global
 # route's estimate (+5.4 ps there, -5.6 ps extracted, tile back end 8); half
