@@ -20,6 +20,8 @@
 # Sourced by cts.tcl once the constraints are read with the tree built, with
 # block_clock_pins (iterms) and the procedure ungated defined.
 
+# The stage's hold repair, which follows, runs in passes (flow/top_hold_repair.tcl).
+source flow/top_hold_repair.tcl
 set block_clock_reach 300
 set block_clock_wire 0.7
 set block_clock_tolerance 20
@@ -153,35 +155,126 @@ foreach iterm $block_clock_pins {
 }
 estimate_parasitics -placement
 repair_clock_nets
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach iterm $block_clock_pins {
-    set target [dict get $targets $iterm]
-    set error [expr {[pin_arrival $iterm] - $target}]
-    if {abs($error) <= $block_clock_tolerance} continue
-    # the buffer's input is moved to a tree net whose arrival makes up the error
-    set buffer [dict get $buffers $iterm]
-    set input [$buffer findITerm A]
-    lassign [$buffer getLocation] bx by
-    set source_pin ""
-    foreach other [[$input getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set source_pin [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+# Each pin more than $block_clock_tolerance ps off its target has its
+# driver's input moved to the tree net that corrects it, for up to six rounds.
+proc block_clock_retap {pins label} {
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach iterm $pins {
+      set target [dict get $::targets $iterm]
+      set error [expr {[pin_arrival $iterm] - $target}]
+      if {abs($error) <= $::block_clock_tolerance} continue
+      # the buffer's input is moved to a tree net whose arrival makes up the error
+      set buffer [dict get $::buffers $iterm]
+      set input [$buffer findITerm A]
+      lassign [$buffer getLocation] bx by
+      set source_pin ""
+      foreach other [[$input getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set source_pin [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+        }
+      }
+      if {$source_pin eq ""} continue
+      set aim [expr {[get_property $source_pin arrival_max_rise] - $error}]
+      set net [block_clock_tap $bx $by $::block_clock_retap $aim 0]
+      if {$net ne "" && $net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+        incr moved
       }
     }
-    if {$source_pin eq ""} continue
-    set aim [expr {[get_property $source_pin arrival_max_rise] - $error}]
-    set net [block_clock_tap $bx $by $block_clock_retap $aim 0]
-    if {$net ne "" && $net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-      incr moved
+    puts "$label, round $round: $moved buffer inputs moved"
+    if {!$moved} break
+  }
+}
+block_clock_retap $block_clock_pins "block clocks"
+
+# An SRAM clocked at the registers' mean misses hold on its inputs: its 50 ps
+# hold time at every corner, and 5% of derate each way on the clock paths that
+# it does not share with the registers that write it (about 450 ps at FF),
+# left its write data 14 to 115 ps short at FF before repair, while the paths
+# from its read data had 6 to 153 ps of hold to spare and its inputs 99 ps of
+# setup or more at SS (scratch clock tree on placement 16, runs/top_cts_9.rst).
+# Each SRAM's target therefore moves by half the difference between the
+# worst hold slack of its read data and of its inputs at FF, scaled to SS by
+# the ratio of the register means, earlier where its inputs are the worse,
+# so that both sides are left the same slack; the move keeps
+# $sram_clock_setup_keep ps of setup slack at SS on the side that it takes
+# time from. The SRAMs' drivers are then retapped as above.
+set sram_clock_setup_keep 30
+proc worst_slack_of {pins kind} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $kind]
+    if {$slack eq "" || $slack > 1e20} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  puts "block clocks, round $round: $moved buffer inputs moved"
-  if {!$moved} break
+  return $worst
 }
+proc sram_slacks {inputs outputs} {
+  set slacks [list [worst_slack_of $inputs slack_min] [worst_slack_of $outputs slack_min] \
+    [worst_slack_of $inputs slack_max] [worst_slack_of $outputs slack_max]]
+  if {"" in $slacks} {
+    error "block clocks: no slack read on an SRAM's pins"
+  }
+  return $slacks
+}
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set sram_sides {}
+set sram_taps {}
+set clock_scale [expr {[dict get $clock_means ss] / [dict get $clock_means ff]}]
+set sram_pins {}
+foreach iterm $block_clock_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set name [$inst getName]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set term [get_property $pin name]
+    if {$term eq "clk"} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  dict set sram_sides $iterm [list $inputs $outputs]
+  lassign [sram_slacks $inputs $outputs] in_hold out_hold in_setup out_setup
+  set shift [expr {($out_hold - $in_hold) / 2.0 * $clock_scale}]
+  if {$shift > 0} {
+    set shift [expr {min($shift, max(0.0, $in_setup - $sram_clock_setup_keep))}]
+  } else {
+    set shift [expr {max($shift, -max(0.0, $out_setup - $sram_clock_setup_keep))}]
+  }
+  dict set targets $iterm [expr {[dict get $targets $iterm] - $shift}]
+  dict set sram_taps $iterm [list [[[dict get $buffers $iterm] findITerm A] getNet] [expr {min($in_hold, $out_hold)}]]
+  lappend sram_pins $iterm
+  puts [format "%s: hold at FF %.1f ps on its inputs, %.1f ps from its read data; target %.1f ps earlier at SS" \
+    $name $in_hold $out_hold $shift]
+}
+block_clock_retap $sram_pins "SRAM clocks"
+# An SRAM whose worse side came out worse than before the move goes back to
+# its tap: the tree nets within reach of its driver step coarsely, and a move
+# can overshoot.
+estimate_parasitics -placement
+set restored 0
+foreach iterm $sram_pins {
+  lassign [dict get $sram_taps $iterm] tap before
+  lassign [dict get $sram_sides $iterm] inputs outputs
+  lassign [sram_slacks $inputs $outputs] in_hold out_hold
+  set input [[dict get $buffers $iterm] findITerm A]
+  if {min($in_hold, $out_hold) < $before && [$input getNet] ne $tap} {
+    $input disconnect
+    $input connect $tap
+    incr restored
+  }
+}
+puts "SRAM clocks: $restored of [llength $sram_pins] taken back to their first tap"
 estimate_parasitics -placement
 foreach iterm $block_clock_pins {
   puts [format "%s/clk on %s arrives at %.1f ps at SS for a target of %.1f ps (register mean %.1f ps)" \

@@ -126,10 +126,10 @@ top_place_hash := $(call hash,$(top_pdn_hash),$(common_tcl) flow/place.tcl flow/
 # to the clock's mean (flow/port_clocks.tcl).
 TOP_GATE_SPLIT_SPAN ?= 60
 TOP_GATE_SPLIT_GROUP ?= 16
-top_cts_hash := $(call hash,$(top_place_hash) $(tile_views_early_hash) $(TOP_GATE_SPLIT_SPAN) $(TOP_GATE_SPLIT_GROUP),$(common_tcl) flow/cts.tcl flow/split_clock_gates.tcl flow/balance_clock_gates.tcl flow/block_clocks.tcl flow/port_clocks.tcl constraints/dms_top.func.sdc)
-top_route_hash := $(call hash,$(top_cts_hash),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl)
-top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl constraints/dms_top.func.sdc)
-top_final_hash := $(call hash,$(top_eco_hash) $(tile_final_hash),$(common_tcl) flow/final.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl scripts/write_gds.py)
+top_cts_hash := $(call hash,$(top_place_hash) $(tile_views_early_hash) $(TOP_GATE_SPLIT_SPAN) $(TOP_GATE_SPLIT_GROUP),$(common_tcl) flow/cts.tcl flow/split_clock_gates.tcl flow/balance_clock_gates.tcl flow/block_clocks.tcl flow/top_hold_repair.tcl flow/port_clocks.tcl constraints/dms_top.func.sdc)
+top_route_hash := $(call hash,$(top_cts_hash),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl)
+top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl constraints/dms_top.func.sdc)
+top_final_hash := $(call hash,$(top_eco_hash) $(tile_final_hash),$(common_tcl) flow/final.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl scripts/write_gds.py)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final
 top-synth: $(call stamp,dms_top,synth,$(top_synth_hash))

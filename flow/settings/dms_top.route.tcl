@@ -4,6 +4,8 @@
 # Global routing sees the tiles' M5 obstruction as a block-level one
 # (flow/top_tile_masters.tcl).
 source flow/top_tile_masters.tcl
+# Hold repair runs in passes (flow/top_hold_repair.tcl).
+source flow/top_hold_repair.tcl
 # The port budgets count from the register nearest the clock's mean arrival
 # (the constraints' at_mean_arrival), which is only that register once the
 # wires have parasitics: a stage reads its constraints right after its
