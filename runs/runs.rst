@@ -458,10 +458,19 @@ level; ``signoff run --record`` writes it.
      - n/a
    * - tile back end 10 (tile_route_10)
      - dms_tile
-     - route stage, hold repair at 12 ps; in its reroute round (233 markers after its iteration 5)
+     - route stage, hold repair at 12 ps; first detailed route 28 markers, reroute rounds from the saved route did not clear them (526 after round 1)
      - 0.0 (global route)
      - 0
      - 6.9 (global route)
      - 0
-     - 31 after iteration 12
+     - 28 after iteration 12
+     - n/a
+   * - top clock tree 9, scratch (top_cts_9)
+     - dms_top
+     - clock tree stage's steps after the tree on placement 16, SRAM clock targets, hold repair in passes; tile's clock-tree views
+     - -98.6
+     - -14,478.4
+     - -25.3
+     - n/a
+     - not routed
      - n/a

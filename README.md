@@ -14,10 +14,13 @@ The design is **not signed off**. The stitched tile was taken through scan, the 
 routing, its ECO, fill and GDS, and a whole `signoff run` of it gave `SIGNOFF PASS dms_tile: 26
 passed` (sign-off run 4, tile_ir_1), with hold at +1.0 ps after an ECO that aimed at 1 ps. The tile
 is being laid out again with its route stage's hold repair at 12 ps and its ECO at its own 6 ps
-margin (tile_route_10). The top's RTL has three repairs (top_rtl_1) and is placed again on the
-tile's clock-tree views (placement 16, setup -4.8 ps at placement); a scratch clock tree stage on it
-ended its repairs at setup -93.7 ps and hold -108.9 ps (top_cts_8). The top's clock tree stage on
-the routed tile's views, its route, ECO, GDS and sign-off run are open.
+margin: its first detailed route left 28 markers in one area of the result entries, and its
+reroute rounds had not cleared them (tile_route_10). The top's RTL has three repairs (top_rtl_1)
+and is placed again on the tile's clock-tree views (placement 16, setup -4.8 ps at placement). Its
+clock tree stage now aims each SRAM's clock between the hold needs of its inputs and of its read
+data, and repeats the hold repair while it gains; on placement 16 in scratch sessions a second
+hold repair pass met hold on every endpoint (top_cts_9). The top's clock tree stage on the routed
+tile's views, its route, ECO, GDS and sign-off run are open.
 
 ## Targets and measured results
 
@@ -28,7 +31,7 @@ figure names the run in `runs/` that made it.
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +2.4 ps at SS, hold +1.0 ps at FF, both modes, every corner (sign-off runs 3 and 4, tile_route_9, tile_ir_1); extracted after the route stage -32.8 ps and -5.6 ps, closed by the ECO (125 threshold swaps, 15 hold buffers) | tile_route_9, tile_route_8 | e4d312d, 7f79e2b |
 | core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952 |
-| hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top: a scratch clock tree on placement 16 reads -108.9 ps, TNS -81.8 ns after its hold repair (`RSZ-0064`); SRAM write data, scan inputs and port registers behind late gates hold most of the misses (top_cts_8) | tile_route_9, tile_route_10, top_cts_8 | dd44524, 135c952 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps, top_cts_9) | tile_route_9, tile_route_10, top_cts_9 | dd44524, 3c703f9 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.2% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_9, top_cts_4 (placement 14) | e4d312d, 4f47fb0 |
@@ -127,18 +130,24 @@ In short:
   top_rtl_1: `axi_arvalid` is gated by `rst_n` itself, so it is low at every edge of a reset; the
   core's half of the register handshake takes no core reset, so a read cut by one is performed
   once and its data holds while the configuration side takes it; and each lane has three fill
-  credits, so it takes an R beat in every cycle. Placement 16 reads -4.8 ps of setup. A scratch
-  clock tree stage on it, with the tile's clock-tree views, ended its repairs at setup -93.7 ps
-  and hold -108.9 ps (TNS -81.8 ns, `RSZ-0064`). Hold is the top's main risk: before repair 8,959
-  endpoints miss at FF, most of the TNS on the SRAMs' write data (2,300 endpoints) and the scan
-  inputs (4,799), with the registers behind clock gates still up to 105.2 ps later than the
-  ungated ones after gate balance; one pass of the hold repair mends each endpoint only in part
-  (top_cts_8). The top's clock tree stage on the routed tile's views, its route, ECO, GDS,
+  credits, so it takes an R beat in every cycle. Placement 16 reads -4.8 ps of setup. Hold is the
+  top's main risk: its tree's branches part near the root, so two registers share about 70 ps of
+  some 450 ps of insertion at FF, and the 5% derate on the rest costs about 45 ps of hold. Before
+  repair 8,959 endpoints missed at FF, most of the TNS on the SRAMs' write data and the scan
+  inputs (top_cts_8). The clock tree stage now moves each SRAM's clock between the hold needs of
+  its inputs and of its read data (SRAM write-data TNS -44.4 ns against -91.6 ns before repair),
+  and calls the hold repair again while it gains: in scratch sessions the second call met the
+  3 ps margin on every endpoint (top_cts_9). Those figures are on the tile's clock-tree views and
+  placement parasitics. The stage itself on the routed tile's views, the top's route, ECO, GDS,
   sign-off run and flat timing have not run.
 - The tile's hold margin: the tile that the top read so far signed off at +1.0 ps of hold (sign-off
   run 4, tile_ir_1) after an ECO that aimed at +1 ps. The ECO now aims at the tile's own 6 ps, which
   flat timing of a top can need, and the route stage's hold repair at 12 ps; the tile is being laid
-  out again on those settings (`tile_hold_margin` in `signoff/pending`).
+  out again on those settings (`tile_hold_margin` in `signoff/pending`). Its first detailed route
+  left 28 markers in one area of 27 by 12 um among the result entries, around the clock roots of
+  their corner gates, and its reroute rounds, taken up from the saved route, stopped twice on pins
+  without an access point (`DRT-1231`) and then stood at 526 markers (tile_route_10).
+  The route stage, the ECO, the final stage and the tile's sign-off run on these settings are open.
 - Over the whole die `check_drc` in a new session read 441 small markers on a route stage database
   of the tile that the router's count did not hold (tile_route_8); sign-off's drc on 36 of the 112
   windows and its routing check pass.
