@@ -140,7 +140,11 @@ met the margin. The stage's last setup repair and its legalization then took hol
 -25.3 ps on a few endpoints (TNS -146.2 ps), and setup stands at -98.6 ps, from 1,966 endpoints
 before repair, the worst on the result pin registers (``lane[*].u_results.res_pin_q_reg``).
 These are figures on the tile's clock-tree views and placement parasitics; the stage has not run
-on the routed tile's views.
+on the routed tile's views. On the database after the repairs (a scratch session), 376 endpoints
+miss setup at SS, 346 of them from the ``res_ready`` inputs to the result pin registers
+(``lane[*].u_results.res_pin_q_reg[*]/D``, worst -98.6 ps), the family that read -4.8 ps at
+placement with ideal clocks; the rest are in the lane caches (fill request address and lane,
+slot tags, worst -34.3 ps).
 
 The flow takes both changes (``flow/block_clocks.tcl`` and ``flow/top_hold_repair.tcl``, sourced
 by the clock tree stage and by the top's route, ECO and final settings).
