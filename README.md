@@ -19,7 +19,7 @@ reroute rounds had not cleared them (tile_route_10). The top's RTL has three rep
 and is placed again on the tile's clock-tree views (placement 16, setup -4.8 ps at placement). Its
 clock tree stage now aims each SRAM's clock between the hold needs of its inputs and of its read
 data, and repeats the hold repair while it gains; on placement 16 in scratch sessions a second
-hold repair pass met hold on every endpoint (top_cts_9). The top's clock tree stage on the routed
+hold repair pass met hold on every endpoint before the stage's last setup repair (top_cts_9). The top's clock tree stage on the routed
 tile's views, its route, ECO, GDS and sign-off run are open.
 
 ## Targets and measured results
@@ -31,7 +31,7 @@ figure names the run in `runs/` that made it.
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +2.4 ps at SS, hold +1.0 ps at FF, both modes, every corner (sign-off runs 3 and 4, tile_route_9, tile_ir_1); extracted after the route stage -32.8 ps and -5.6 ps, closed by the ECO (125 threshold swaps, 15 hold buffers) | tile_route_9, tile_route_8 | e4d312d, 7f79e2b |
 | core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952 |
-| hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps, top_cts_9) | tile_route_9, tile_route_10, top_cts_9 | dd44524, 3c703f9 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps), and the stage ended at -25.3 ps, TNS -146.2 ps, after its last setup repair (top_cts_9) | tile_route_9, tile_route_10, top_cts_9 | dd44524, 3c703f9 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.2% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_9, top_cts_4 (placement 14) | e4d312d, 4f47fb0 |
@@ -137,7 +137,9 @@ In short:
   inputs (top_cts_8). The clock tree stage now moves each SRAM's clock between the hold needs of
   its inputs and of its read data (SRAM write-data TNS -44.4 ns against -91.6 ns before repair),
   and calls the hold repair again while it gains: in scratch sessions the second call met the
-  3 ps margin on every endpoint (top_cts_9). Those figures are on the tile's clock-tree views and
+  3 ps margin on every endpoint, and the stage ended at hold -25.3 ps (TNS -146.2 ps) and setup
+  -98.6 ps after its last setup repair, most setup misses from `res_ready` to the result pin
+  registers (top_cts_9). Those figures are on the tile's clock-tree views and
   placement parasitics. The stage itself on the routed tile's views, the top's route, ECO, GDS,
   sign-off run and flat timing have not run.
 - The tile's hold margin: the tile that the top read so far signed off at +1.0 ps of hold (sign-off
