@@ -30,7 +30,7 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +2.4 ps at SS, hold +1.0 ps at FF, both modes, every corner (sign-off runs 3 and 4, tile_route_9, tile_ir_1); extracted after the route stage -32.8 ps and -5.6 ps, closed by the ECO (125 threshold swaps, 15 hold buffers) | tile_route_9, tile_route_8 | e4d312d, 7f79e2b |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs (top_cts_8), and -98.6 ps, TNS -14.5 ns, with the SRAM clock targets and hold repair in passes of 3c703f9 (top_cts_9), 346 of the 376 misses from `res_ready` to the result pin registers. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_9, top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952, 3c703f9 |
 | hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps), and the stage ended at -25.3 ps, TNS -146.2 ps, after its last setup repair (top_cts_9) | tile_route_9, tile_route_10, top_cts_9 | dd44524, 3c703f9 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
