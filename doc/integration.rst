@@ -68,7 +68,7 @@ normal, non-exclusive data read.
 Port timing
 ===========
 
-Every data port is registered next to its pin. The table gives the share of the cycle that the chip
+Every data port is registered next to its pin, except ``axi_arvalid`` (Shared AXI reset). The table gives the share of the cycle that the chip
 takes outside the macro, as input and output delay against the port's clock, with the driver and
 load that the macro was timed with.
 

@@ -7,7 +7,8 @@ stream come from the traversal unit on the west edge, four result lanes go to th
 on the east edge, an AXI4 read manager fetches texture blocks on the south edge, and a register port
 on its own clock sits on the north edge. Every data port is registered next to its pin, so a port
 input goes straight into a flop and a port output comes straight from one. The exceptions are the
-two clocks, the two resets (which enter their synchronizers), ``scan_en`` and ``test_mode``. The formats named here (hit
+two clocks, the two resets (which enter their synchronizers), ``scan_en``, ``test_mode`` and
+``axi_arvalid``, which ``rst_n`` also gates. The formats named here (hit
 word, triangle record, result) are defined in the Cuenca-DMS Specification, Formats.
 
 Ports of dms_top
