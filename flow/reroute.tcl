@@ -177,10 +177,15 @@ proc destroy_wires {nets} {
 # ROUTE_drc_first.rpt beside the report), since each round runs the router's
 # first iteration over the whole die again (16 minutes on the tile, tile
 # back end 10) and a stopped run would lose the route; with resume set, the
-# rounds start from that database, already read, and that report. A clock
-# net that a marker names loses the tree's non-default rule (double spacing)
-# before it is routed again: the tile's last short lay between a signal pin
-# and two clock root nets that carried it.
+# rounds start from that database, already read, and that report. Before
+# the rounds every net loses the tree's non-default rule (double spacing), as
+# in the ECO (flow/eco.tcl): a detailed route over wires that carry the rule
+# reads metal spacing markers against the rails on them, and the tile's last
+# short lay between a signal pin and two clock root nets that carried it.
+# The wires keep the rule's width and spacing where the router does not touch
+# them. Rounds resumed from the saved route of tile back end 10 that cleared
+# the rule only on the marked nets went from 28 markers to 526, 503 of them
+# metal spacing on M1 and M2, most on the corner gates' clock nets that kept it.
 #
 # Round 1 takes the nets that the markers name; no cell moves. Later rounds
 # take those and the nets of the cells with a pin within 0.1 um of a marker,
@@ -212,6 +217,13 @@ proc detailed_route_rounds {report {resume 0}} {
     }
   }
   set margin [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$violations > 0 && $::droute_repair_rounds > 0} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
   for {set round 1} {$violations > 0 && $round <= $::droute_repair_rounds} {incr round} {
     set named [violation_nets $report]
     set boxes [violation_boxes $report]
@@ -226,11 +238,6 @@ proc detailed_route_rounds {report {resume 0}} {
       }
     }
     if {![llength $nets]} break
-    foreach net $named {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-      }
-    }
     set names {}
     foreach net $nets {
       lappend names [$net getName]
