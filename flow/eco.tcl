@@ -207,19 +207,44 @@ swap_rounds ""
 # its limit at either corner on the extracted parasitics
 set setup_worst [sta::worst_slack -max -scene ss]
 set hold_worst [sta::worst_slack -min -scene ff]
-# load pins over their slew limit, by net: {net {pin ...} ...}
+# load pins over their slew limit, by net: {net {pin ...} ...}. A driver pin
+# over its limit puts every load pin of its net in the list: the tile's ECO
+# on the route of tile back end 10 read one on the QN pin of a return data
+# register, whose taps are spread over the window multiplexers.
 proc slew_loads {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set loads {}
+  set whole {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
       set pins [get_pins $pin]
-      if {[get_property $pins direction] ne "input"} {
-        error "slew violation on $pin, which is not a load pin"
+      set direction [get_property $pins direction]
+      set net_object [get_nets -of_objects $pins]
+      set net [get_full_name $net_object]
+      if {![dict exists $::slew_drivers $net]} {
+        set driver [get_pins -of_objects $net_object -filter "direction == output"]
+        if {[llength $driver] == 1} {
+          dict set ::slew_drivers $net [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+        }
       }
-      set net [get_full_name [get_nets -of_objects $pins]]
+      if {$direction eq "output"} {
+        set all {}
+        foreach load [get_pins -of_objects $net_object -filter "direction == input"] {
+          lappend all [get_full_name $load]
+        }
+        if {![llength $all]} {
+          error "slew violation on the driver $pin, whose net has no load pin"
+        }
+        dict set loads $net $all
+        dict set whole $net 1
+        continue
+      }
+      if {$direction ne "input"} {
+        error "slew violation on $pin, which is neither a load nor a driver pin"
+      }
+      if {[dict exists $whole $net]} continue
       if {![dict exists $loads $net] || [lsearch -exact [dict get $loads $net] $pin] < 0} {
         dict lappend loads $net $pin
       }
@@ -228,6 +253,7 @@ proc slew_loads {} {
   return $loads
 }
 set slew_violations [sta::max_slew_violation_count]
+set slew_drivers {}
 set slew_loads [slew_loads]
 figure "pins over their slew limit: $slew_violations, on [dict size $slew_loads] nets"
 if {$slew_violations > 0 && ![dict size $slew_loads]} {
@@ -248,7 +274,10 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_target || $slew_violations > 0} 
   # net it looks at again from the global route, on which those loads are
   # within the limit (repair_design found 5 other nets and left these, tile
   # back end 9), so the loads over their limit on the extracted parasitics
-  # get a buffer of their own, at their centre, net by net.
+  # get a buffer of their own, net by net, halfway between their driver and
+  # their centre. At their centre, the buffer in front of the one register
+  # of a long input wire took 175.6 ps behind 35.2 fF of that wire, and the
+  # tile's ECO on the route of tile back end 10 ended at -39.8 ps of setup.
   dict for {net pins} $slew_loads {
     set sum_x 0.0
     set sum_y 0.0
@@ -258,7 +287,16 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_target || $slew_violations > 0} 
       set sum_y [expr {$sum_y + $y}]
     }
     set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    # halfway from the driver, which splits the wire's resistance and
+    # capacitance between the two stages
+    if {[dict exists $slew_drivers $net]} {
+      lassign [dict get $slew_drivers $net] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     insert_buffer -net $net -load_pins $pins -buffer_cell $eco_slew_buffer \
       -buffer_name eco_slew -net_name eco_slew_net -location $location
     figure [format "slew: %d loads of %s behind a new %s at (%.2f, %.2f) um" [llength $pins] $net \
