@@ -458,12 +458,12 @@ level; ``signoff run --record`` writes it.
      - n/a
    * - tile back end 10 (tile_route_10)
      - dms_tile
-     - route stage, hold repair at 12 ps; first detailed route 28 markers, reroute rounds from the saved route did not clear them (526 after round 1)
-     - 0.0 (global route)
+     - route stage, hold repair at 12 ps; first detailed route 28 markers; reroute round 1 resumed from the saved route with the non-default rule cleared on every net (39110e6): 0 markers
+     - -40.9 (extracted)
+     - -781.7
+     - 2.6 (extracted)
      - 0
-     - 6.9 (global route)
-     - 0
-     - 28 after iteration 12
+     - 0 after round 1
      - n/a
    * - top clock tree 9, scratch (top_cts_9)
      - dms_top
@@ -474,3 +474,12 @@ level; ``signoff run --record`` writes it.
      - n/a
      - not routed
      - n/a
+   * - stitched tile ECO 5 and sign-off run 5 (tile_route_10)
+     - dms_tile
+     - ECO at the tile's 6 ps hold margin, slew buffers halfway from their drivers; final, views, sign-off run 5: SIGNOFF PASS
+     - 0.0 (+3.9 at sign-off)
+     - 0
+     - +6.0
+     - 0
+     - 0; sign-off's routing, drc (36 of 112 windows) and lvs pass
+     - 7,355 (cells, sign-off)

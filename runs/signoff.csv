@@ -1,17 +1,17 @@
 name,figure,value
-dms_tile,bench_cycles,6024
+dms_tile,bench_cycles,5954
 dms_tile,bench_hits_per_kcycle,4000
-dms_tile,bench_workload_from_ns,1626
-dms_tile,bench_workload_to_ns,5008
-dms_tile,cell_area_um2,7174.56
+dms_tile,bench_workload_from_ns,1557
+dms_tile,bench_workload_to_ns,4940
+dms_tile,cell_area_um2,7355.22
 dms_tile,core_area_um2,9745.16
 dms_tile,die_area_um2,10221.2
 dms_tile,excepted_endpoints,0
 dms_tile,exceptions,2
-dms_tile,hold_slack_ns,0.00101
+dms_tile,hold_slack_ns,0.006041
 dms_tile,period_ns,1
-dms_tile,power_mw,19.8273
-dms_tile,setup_slack_ns,0.002399
+dms_tile,power_mw,20.2191
+dms_tile,setup_slack_ns,0.003948
 dms_tile,synth_cells,39558
 dms_tile,timed_endpoints,32374
-dms_tile,wire_length_um,270559
+dms_tile,wire_length_um,281830

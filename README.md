@@ -8,14 +8,12 @@ read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 
 ![dms_top placed (placement 16, top_cts_8): tiles in lane groups with four M8 supply rows each, SRAM columns, lane logic in 24 um strips and the tile channels, the north-east keep-out](runs/dms_top_place.png)
 
-![dms_tile routed and filled (tile_route_9, ECO 4)](runs/dms_tile_final.png)
+![dms_tile routed and filled (tile_route_10, ECO 5)](runs/dms_tile_final.png)
 
 The design is **not signed off**. The stitched tile was taken through scan, the clock tree,
-routing, its ECO, fill and GDS, and a whole `signoff run` of it gave `SIGNOFF PASS dms_tile: 26
-passed` (sign-off run 4, tile_ir_1), with hold at +1.0 ps after an ECO that aimed at 1 ps. The tile
-is being laid out again with its route stage's hold repair at 12 ps and its ECO at its own 6 ps
-margin: its first detailed route left 28 markers in one area of the result entries, and its
-reroute rounds had not cleared them (tile_route_10). The top's RTL has three repairs (top_rtl_1)
+routing, its ECO at its own 6 ps hold margin, fill and GDS, and a whole `signoff run` of it gave
+`SIGNOFF PASS dms_tile: 26 passed` (sign-off run 5, tile_route_10), with setup +3.9 ps at SS and
+hold +6.0 ps at FF. The top's RTL has three repairs (top_rtl_1)
 and is placed again on the tile's clock-tree views (placement 16, setup -4.8 ps at placement). Its
 clock tree stage now aims each SRAM's clock between the hold needs of its inputs and of its read
 data, and repeats the hold repair while it gains; on placement 16 in scratch sessions a second
@@ -29,26 +27,26 @@ figure names the run in `runs/` that made it.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +2.4 ps at SS, hold +1.0 ps at FF, both modes, every corner (sign-off runs 3 and 4, tile_route_9, tile_ir_1); extracted after the route stage -32.8 ps and -5.6 ps, closed by the ECO (125 threshold swaps, 15 hold buffers) | tile_route_9, tile_route_8 | e4d312d, 7f79e2b |
+| core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +3.9 ps at SS, hold +6.0 ps at FF, both modes, every corner (sign-off run 5); extracted after the route stage -40.9 ps and +2.6 ps, closed by the ECO (381 threshold swaps, 9 slew buffers, hold buffers to its 6 ps margin) | tile_route_10 | 39110e6, e5ba332 |
 | core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs (top_cts_8), and -98.6 ps, TNS -14.5 ns, with the SRAM clock targets and hold repair in passes of 3c703f9 (top_cts_9), 346 of the 376 misses from `res_ready` to the result pin registers. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_9, top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952, 3c703f9 |
-| hold at FF | 8 ps uncertainty, no violation | tile: +1.0 ps at sign-off after an ECO that aimed at 1 ps (tile_route_9); the route stage with its repair at 12 ps reads +6.9 ps at global route, its ECO at 6 ps has not run (tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps), and the stage ended at -25.3 ps, TNS -146.2 ps, after its last setup repair (top_cts_9) | tile_route_9, tile_route_10, top_cts_9 | dd44524, 3c703f9 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +6.0 ps at sign-off, the ECO having aimed at the tile's own 6 ps margin (sign-off run 5, tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps), and the stage ended at -25.3 ps, TNS -146.2 ps, after its last setup repair (top_cts_9) | tile_route_10, top_cts_9 | e5ba332, 3c703f9 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
-| SLVT share | at most 25% of cells | tile 7.2% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_9, top_cts_4 (placement 14) | e4d312d, 4f47fb0 |
-| tile utilization | 58% | 58.0% of the core by synthesized area; 74.0% final, with taps, scan, tree and hold buffers (`scripts/check_targets.tcl`) | tile_route_1, tile_route_9 | 76104de, 88c15d4 |
+| SLVT share | at most 25% of cells | tile 7.0% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_10, top_cts_4 (placement 14) | e5ba332, 4f47fb0 |
+| tile utilization | 58% | 58.0% of the core by synthesized area; 75.8% final, with taps, scan, tree and hold buffers (`scripts/check_targets.tcl`) | tile_route_1, tile_route_10 | 76104de, e5ba332 |
 | tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
 | top cells | planned 38,000 (estimate 19,000) | 113,439 at synthesis (open) | top_cts_3 (placement 13) | 935ad20 |
 | channels between tiles | at most 10 um | 9.99 um, floorplan check | top_place_2 | 4ad31bd |
 | north-east keep-out | 40 x 40 um free of cells and signal routing | free of cells (placement); routing not yet | top_place_4 | 76104de |
-| register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um on the final stitched tile (`scripts/check_targets.tcl`; `make check-targets-bad` refuses a register 5.40 um off) | tile_route_9 | e4d312d, 6184f59 |
-| layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 48,512 signal nets routed, highest M5 (target check; sign-off's routing check passes); top not routed | tile_route_9 | e4d312d |
-| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off runs 2 and 3; drc also passes three further draws of 36 windows (`--only drc --seed 2`, `3`, `4`) | tile_route_9 | e4d312d, 7f79e2b |
-| port budgets, constraints | the specification's limits | pass in the stitched tile's whole run; the top's early run passes | tile_route_9, CI check | e4d312d |
+| register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um on the final stitched tile (`scripts/check_targets.tcl`; `make check-targets-bad` refuses a register 5.40 um off) | tile_route_10 | e5ba332, 6184f59 |
+| layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 50,987 signal nets routed, highest M5 (target check; sign-off's routing check passes); top not routed | tile_route_10 | e5ba332 |
+| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off run 5; on the tile of sign-off runs 2 and 3, drc also passed three further draws of 36 windows (`--only drc --seed 2`, `3`, `4`) | tile_route_10, tile_route_9 | e5ba332, 7f79e2b |
+| port budgets, constraints | the specification's limits | pass in the stitched tile's whole run (sign-off run 5); the top's early run passes | tile_route_10, CI check | e5ba332 |
 | RTL coverage | 90% of lines and branches | 100% of 1,095 lines, 361 of 362 branches (the reader's skid-buffer read, which three credits leave unreached), no exclusions | function run on 321c009 (top_rtl_1) | c8ed717 |
-| mutants | 85% of 30, 70% of 20 in control | top: 30 of 30 and 19 of 20 caught, control mutant 91 surviving (function run on 321c009, top_rtl_1); tile: 30 of 30 and 19 of 20 caught, control mutant 98 surviving (see open items) | top_rtl_1, tile_ir_1 (sign-off run 4) | c8ed717, a5b8e98 |
-| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift (1,977 to 1,978 on the final netlist, `make scan-sim-tile SCAN_STAGE=final`, tile_route_9); one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
-| static IR drop | 1% tile, 2% top | stitched tile 0.80% on VDD, 0.85% on VSS, fed by four M8 rows a rail over each tile (sign-off run 4; 3.18% and 3.89% with the three rows of the channel straps, run 3); top not run | tile_ir_1, tile_route_9 | 44a0ad3, 472c3e1 |
-| tile power | | 19.8 mW (sign-off's power check, stitched tile, runs 3 and 4) | tile_route_9, tile_ir_1 | e4d312d |
+| mutants | 85% of 30, 70% of 20 in control | top: 30 of 30 and 19 of 20 caught, control mutant 91 surviving (function run on 321c009, top_rtl_1); tile: 30 of 30 and 19 of 20 caught, control mutant 98 surviving (see open items) | top_rtl_1, tile_route_10 (sign-off run 5) | c8ed717, e5ba332 |
+| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift (1,977 to 1,978 on the final netlist, `make scan-sim-tile SCAN_STAGE=final`, tile_route_10); one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
+| static IR drop | 1% tile, 2% top | stitched tile 0.80% on VDD, 0.88% on VSS, fed by four M8 rows a rail over each tile (sign-off run 5; 3.18% and 3.89% with the three rows of the channel straps, run 3); top not run | tile_route_10, tile_route_9 | e5ba332, 472c3e1 |
+| tile power | | 20.2 mW (sign-off's power check, stitched tile, run 5) | tile_route_10 | e5ba332 |
 
 ## Documents
 
@@ -142,14 +140,6 @@ In short:
   registers (top_cts_9). Those figures are on the tile's clock-tree views and
   placement parasitics. The stage itself on the routed tile's views, the top's route, ECO, GDS,
   sign-off run and flat timing have not run.
-- The tile's hold margin: the tile that the top read so far signed off at +1.0 ps of hold (sign-off
-  run 4, tile_ir_1) after an ECO that aimed at +1 ps. The ECO now aims at the tile's own 6 ps, which
-  flat timing of a top can need, and the route stage's hold repair at 12 ps; the tile is being laid
-  out again on those settings (`tile_hold_margin` in `signoff/pending`). Its first detailed route
-  left 28 markers in one area of 27 by 12 um among the result entries, around the clock roots of
-  their corner gates, and its reroute rounds, taken up from the saved route, stopped twice on pins
-  without an access point (`DRT-1231`) and then stood at 526 markers (tile_route_10).
-  The route stage, the ECO, the final stage and the tile's sign-off run on these settings are open.
 - Over the whole die `check_drc` in a new session read 441 small markers on a route stage database
   of the tile that the router's count did not hold (tile_route_8); sign-off's drc on 36 of the 112
   windows and its routing check pass.
