@@ -97,8 +97,9 @@ proc free_limit {row_y height x_from} {
   return $limit
 }
 
-# the nearest free sites to a point, rows taken in order of distance; each
-# register keeps a free site beside it for its multiplexer
+# the nearest free sites to a point, rows taken in order of distance, within
+# each row's own extent (rows end at the keep-out); each register keeps as
+# many free sites east of it as it is wide, for its multiplexer
 proc place_near {inst x y} {
   set width [expr {[[$inst getMaster] getWidth] / $::site_width_dbu}]
   set height [[$inst getMaster] getHeight]
@@ -107,7 +108,7 @@ proc place_near {inst x y} {
     lassign $entry dy row_y row
     if {$best ne "" && $dy >= [lindex $best 0]} break
     lassign [$row getOrigin] x0
-    set limit [free_limit $row_y $height $x]
+    set limit [expr {min([free_limit $row_y $height $x], [[$row getBBox] xMax])}]
     set first [expr {($limit - $x0) / $::site_width_dbu - $width}]
     for {set tries 0} {$tries < 2000 && $first >= 0} {incr tries; incr first -1} {
       set lx [expr {$x0 + $first * $::site_width_dbu}]
@@ -138,9 +139,82 @@ proc place_near {inst x y} {
   return [expr {$cost / $::dbu}]
 }
 
+# The hold multiplexer in front of a result pin register: the cell that
+# drives its D pin, and the cells that drive only that cell, where none of
+# them is a register. res_ready selects through them, 400 ps into the cycle.
+# Left to the placer, they sat with the queue: on placement 16 lane 3's
+# OA211 lay 190 um west of its register, so res_ready crossed that distance
+# twice, and after the clock tree's setup repair 357 endpoints from res_ready
+# were below 0, down to -95.6 ps (top_cts_10).
+proc sole_load {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc combinational {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![$inst isFixed]
+        && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+proc multiplexer_cells {register} {
+  set d [$register findITerm D]
+  if {$d eq "NULL" || ![sole_load [$d getNet]]} {
+    return {}
+  }
+  set driver [net_driver [$d getNet]]
+  if {$driver eq "" || ![combinational $driver]} {
+    return {}
+  }
+  set cells [list $driver]
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || ![sole_load [$iterm getNet]]} continue
+    set up [net_driver [$iterm getNet]]
+    if {$up ne "" && [combinational $up] && [lsearch -exact $cells $up] < 0} {
+      lappend cells $up
+    }
+  }
+  return $cells
+}
+# Into the free sites that place_near keeps east of a register, in order;
+# returns how many of the cells fitted there.
+proc place_beside {register cells} {
+  set width [[$register getMaster] getWidth]
+  lassign [$register getLocation] x y
+  set limit [expr {$x + 2 * $width}]
+  set next [expr {$x + $width}]
+  set fitted 0
+  foreach cell $cells {
+    set cell_width [[$cell getMaster] getWidth]
+    if {$next + $cell_width > $limit} break
+    $cell setOrient [$register getOrient]
+    $cell setLocation $next $y
+    $cell setPlacementStatus FIRM
+    set next [expr {$next + $cell_width}]
+    incr fitted
+  }
+  return $fitted
+}
+
 set report [open $out/top_port_registers.txt w]
 set placed 0
 set worst 0
+set beside 0
+set left 0
 foreach lane $top_port_register_lanes {
   set pairs [list [list "res_valid\[$lane\]" "lane\[$lane\].u_results.res_valid_pin_q_reg"]]
   for {set bit 0} {$bit < 216} {incr bit} {
@@ -156,6 +230,10 @@ foreach lane $top_port_register_lanes {
     set inst [find_inst $register]
     set distance [place_near $inst [$core xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set worst [expr {max($worst, $distance)}]
+    set cells [multiplexer_cells $inst]
+    set fitted [place_beside $inst $cells]
+    incr beside $fitted
+    incr left [expr {[llength $cells] - $fitted}]
     puts $report [format "%-16s %-48s %7.2f um" $port $register $distance]
     incr placed
   }
@@ -234,4 +312,8 @@ foreach pair $scan_pairs {
 }
 close $report
 puts [format "top port registers: %d result pin registers, at most %.1f um from their pins' row" $placed $worst]
+puts "top port registers: $beside multiplexer cells beside their registers, $left left to the placer"
+if {$placed && !$beside} {
+  error "top port registers: no multiplexer cell found in front of the result pin registers"
+}
 puts [format "top port registers: %d scan port registers, at most %.1f um from their pins" $scan_placed $scan_worst]

@@ -41,11 +41,14 @@ set top_slot_patterns {
   {^u_replay\.entry_(has_slot|slot)_q_reg}
 }
 set top_slot_span {50 110}
-# Result pin registers of lanes 2 and 3, whose tiles reach the east edge, are
-# fixed at the nearest free sites to their pins, searched within 40 um of the
-# core's east edge (flow/top_port_registers.tcl). Lanes 0 and 1 cross the east
-# half, so theirs are left to the placer between their queues and the pins.
-set top_port_register_lanes {2 3}
+# Result pin registers of every lane are fixed at the nearest free sites to
+# their pins, searched within 40 um of the core's east edge, with their hold
+# multiplexers beside them (flow/top_port_registers.tcl). Lanes 0 and 1 cross
+# the east half: left to the placer, their pin registers sat with their
+# queues up to 250 um west of the pins, and res_ready, 400 ps into the cycle,
+# crossed that distance to reach them (-108.8 ps on lane 0 at the clock tree
+# of placement 16, top_cts_10).
+set top_port_register_lanes {0 1 2 3}
 set top_port_register_band 40
 
 # power grid: rails, M5 and M6 stripes over standard cells, M8 and M9 mesh

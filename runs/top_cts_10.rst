@@ -1,0 +1,79 @@
+=======================================================================
+Top clock tree 10: the stage on the routed tile's views, and res_ready
+=======================================================================
+
+Clock tree stage on placement 16
+--------------------------------
+
+``make top-cts FLOW_THREADS=6`` on placement 16 (RTL of c8ed717) with 3c703f9's SRAM clock
+targets and hold repair in passes, on the views of the routed tile of tile back end 10
+(``views_early``, written from its route stage), placement parasitics. Timing is at SS for setup
+and FF for hold. The stage took about two hours (``build/dms_top/cts/cts.txt``)::
+
+  cells 151942 (without taps), SLVT 6.3%
+  setup WNS -99.3 ps, TNS -14729.4 ps at SS
+  hold worst slack -25.3 ps, TNS -146.2 ps at FF
+  clk at SS: register arrival 714.1 to 871.6 ps, mean 756.8 ps, skew 157.5 ps
+  clk at FF: register arrival 442.4 to 538.5 ps, mean 473.8 ps, skew 96.0 ps
+
+Its log, in order: port clocks put 207 delay buffers before registers on port paths (155 still
+more than 20 ps late against the mean, up to 51.5 ps); after the tree's legalization and the
+net repair, setup repair ended at -95.6 ps on 357 endpoints, worst
+``lane[3].u_results.res_pin_q_reg[8]/D``; hold repair began at -124.1 ps on 9,762 endpoints and
+its three passes left -65.6 ps (TNS -8.9 ns), -7.0 ps (TNS -202.4 ps) and +3.0 ps, the margin, on
+every endpoint; the last setup repair then left setup at -99.3 ps and hold at -25.3 ps, the
+worst hold paths now from ``lane[0].u_cache.request_tag_q_reg[27]`` to ``slot_tag_q_reg[2][27]``,
+a path that the setup repair had also worked on. The scratch sessions of top_cts_9, on the tile's
+clock-tree views, had ended at the same hold figures (-25.3 ps, TNS -146.2 ps) and at -98.6 ps of
+setup.
+
+Why res_ready misses
+--------------------
+
+The setup misses run from ``res_ready[k]`` into the hold multiplexers of the lanes' result pin
+registers, 400 ps into the cycle. On the database after the tree (placement parasitics, a scratch
+session), the worst path of lane 3::
+
+   arrival  pin                                       cell                   at (um)
+   1122.6   res_ready[3]                              (port)                 (504, 121)
+   1170.6   input38341/Y                              BUFx12f_ASAP7_75t_SL   (492, 152)
+   1206.5   _142618_/Y                                OR2x6_ASAP7_75t_SL     (474, 149)
+   1274.9   place34993/Y                              BUFx16f_ASAP7_75t_SL   (379, 147)
+   1347.0   rebuffer41856/Y                           BUFx6f_ASAP7_75t_SL    (302, 108)
+   1470.6   _144417_/Y                                OA211x2_ASAP7_75t_SL   (300, 55)
+   1517.7   place25496/Y                              BUFx6f_ASAP7_75t_SL    (301, 55)
+   1670.4   _144418_/Y                                AO21x1_ASAP7_75t_SL    (492, 73)
+   1670.5   lane[3].u_results.res_pin_q_reg[16]/D     SDFHx1_ASAP7_75t_L     (493, 73)
+
+Lane 3's pin registers are fixed beside their pins (x 471 to 496 um), but the OA211 of the
+register's hold multiplexer sat with the lane's queue at x = 300 um, so ``res_ready`` crossed
+190 um twice. Lanes 0 and 1 had their pin registers left to the placer: they sat with their
+queues at x 251 to 357 um, up to 250 um west of their pins. Endpoints below 0 from ``res_ready``
+on that database: 134 in lane 0 (worst -108.8 ps), 207 in lane 1 (-87.5 ps), 117 in lane 2
+(-83.5 ps) and 124 in lane 3 (-93.4 ps).
+
+Placement 17
+------------
+
+The pin registers of all four lanes are fixed beside their pins (``top_port_register_lanes``),
+and the cells of each register's hold multiplexer, the cell on its D pin and those that drive
+only that cell, go into the free sites that ``flow/top_port_registers.tcl`` keeps east of the
+register, fixed there. The first attempt stopped in the power grid stage's connectivity check
+(``PSM-0069``): six cells of lane 0 had been put past the end of rows that end at the north-east
+keep-out. Each row's own extent now bounds the search. The grid stage then reported::
+
+  top port registers: 868 result pin registers, at most 81.3 um from their pins' row
+  top port registers: 1733 multiplexer cells beside their registers, 0 left to the placer
+
+``make top-place FLOW_THREADS=6`` from synthesis (the settings are in the synthesis stage's
+inputs), about 50 minutes for the placement (``build/dms_top/place/place.txt``)::
+
+  cells 125537 (without taps)
+  cell area 19725.9 um2
+  utilization 23.1% of the core outside macros
+  SLVT 7570 of 125537 cells, 6.0%
+  setup WNS 0.0 ps, TNS 0.0 ps at SS
+  hold worst slack -24.2 ps, TNS -10503.9 ps at FF
+
+Placement 16 had read setup -4.8 ps (TNS -9.4 ps), its worst from ``res_ready[3]``.
+``runs/dms_top_place.png`` is placement 17.
