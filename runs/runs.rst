@@ -483,3 +483,30 @@ level; ``signoff run --record`` writes it.
      - 0
      - 0; sign-off's routing, drc (36 of 112 windows) and lvs pass
      - 7,355 (cells, sign-off)
+   * - top clock tree 10 on placement 16 (top_cts_10)
+     - dms_top
+     - clock tree stage on the routed tile's views (tile back end 10), SRAM clock targets, hold repair in passes
+     - -99.3
+     - -14,729.4
+     - -25.3
+     - n/a
+     - not routed
+     - n/a
+   * - top placement 17 (top_cts_10)
+     - dms_top
+     - placement with every lane's result pin registers and their hold multiplexers beside their pins
+     - 0.0
+     - 0.0
+     - -24.2
+     - n/a
+     - not routed
+     - 19,725.9 (cells)
+   * - top clock tree 10 on placement 17 (top_cts_10)
+     - dms_top
+     - clock tree stage on the routed tile's views; figures after its first setup repair and first hold repair pass, stage not ended at the record
+     - -44.8 (9 endpoints)
+     - n/a
+     - -81.0
+     - n/a
+     - not routed
+     - n/a

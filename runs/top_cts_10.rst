@@ -77,3 +77,31 @@ inputs), about 50 minutes for the placement (``build/dms_top/place/place.txt``):
 
 Placement 16 had read setup -4.8 ps (TNS -9.4 ps), its worst from ``res_ready[3]``.
 ``runs/dms_top_place.png`` is placement 17.
+
+Clock tree stage on placement 17
+--------------------------------
+
+``make top-cts FLOW_THREADS=8`` on placement 17 and the routed tile's views. From its log
+(``build/dms_top/cts/dms_top.cts.log``)::
+
+  port clocks: clk, 1574 registers on port paths, mean ss 766.4, ff 478.2 ps
+  port clocks, clk: before, registers on port paths -23.8 to 150.9 ps off the mean
+  port clocks, clk round 1: 301 registers off the mean, 274 buffers added, 2 moved
+  port clocks, clk round 4: 220 registers off the mean, 0 buffers added, 0 moved
+  port clocks, clk: registers on port paths -21.5 to 150.8 ps off the mean, 220 beyond 20 ps
+
+After the tree's legalization setup read -811.6 ps and hold -151.4 ps; net repair fixed 191 slew
+violations, and setup repair ended at -44.8 ps on 9 endpoints (end-point TNS -81.2 ps), worst
+``lane[3].u_results.res_pin_q_reg[169]/D``, against 357 endpoints and -95.6 ps on placement 16.
+After legalization -51.3 ps. The first hold repair pass left -81.0 ps, TNS -75.4 ns (on
+placement 16: -65.6 ps, TNS -8.9 ns), worst on scan inputs of the result queue entries
+(``lane[1].u_results.entry[1].data_q_reg[55]/SI``).
+
+On the database after the tree (placement parasitics, a scratch session), the endpoints below 0
+from ``res_ready`` before repair were 0 in lane 0, 63 in lane 1 (-67.8 ps), 26 in lane 2
+(-40.4 ps) and 191 in lane 3 (-120.5 ps). Lane 3's worst path now stays within 30 um of the east
+edge, but the OR2 that forms ``pin_free`` from ``res_ready[3]`` sits 72 um north of the lane's
+input buffer, at the north end of the lane's pin registers (y 72 to 153 um); the OA211 of the
+multiplexer took 99.6 ps at the end of that tree. In lane 1 the port's input buffer and the
+NOR2 that takes ``res_ready[1]`` sit at y = 288 um, and the path runs 135 um south to its
+register at y = 153 um.

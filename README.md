@@ -13,12 +13,13 @@ read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 The design is **not signed off**. The stitched tile was taken through scan, the clock tree,
 routing, its ECO at its own 6 ps hold margin, fill and GDS, and a whole `signoff run` of it gave
 `SIGNOFF PASS dms_tile: 26 passed` (sign-off run 5, tile_route_10), with setup +3.9 ps at SS and
-hold +6.0 ps at FF. The top's RTL has three repairs (top_rtl_1)
-and is placed again on the tile's clock-tree views (placement 16, setup -4.8 ps at placement). Its
-clock tree stage now aims each SRAM's clock between the hold needs of its inputs and of its read
-data, and repeats the hold repair while it gains; on placement 16 in scratch sessions a second
-hold repair pass met hold on every endpoint before the stage's last setup repair (top_cts_9). The top's clock tree stage on the routed
-tile's views, its route, ECO, GDS and sign-off run are open.
+hold +6.0 ps at FF. The top's RTL has three repairs (top_rtl_1). Its clock tree stage on the
+routed tile's views ended on placement 16 at setup -99.3 ps and hold -25.3 ps, most setup misses
+from `res_ready` into the result pin registers' hold multiplexers, which sat up to 250 um from the
+pins (top_cts_10). Placement 17 fixes every lane's pin registers beside their pins with their
+multiplexers next to them, and reads setup 0.0 ps at placement; its clock tree stage's setup
+repair left -44.8 ps on 9 endpoints, and the stage had not ended at this record (top_cts_10). The
+top's route, ECO, GDS and sign-off run are open.
 
 ## Targets and measured results
 
@@ -28,8 +29,8 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +3.9 ps at SS, hold +6.0 ps at FF, both modes, every corner (sign-off run 5); extracted after the route stage -40.9 ps and +2.6 ps, closed by the ECO (381 threshold swaps, 9 slew buffers, hold buffers to its 6 ps margin) | tile_route_10 | 39110e6, e5ba332 |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 16 on the RTL of c8ed717 and the tile's clock-tree views: -4.8 ps, TNS -9.4 ps (worst from `res_ready[3]` to lane 3's result pin registers); a scratch clock tree stage on it: -93.7 ps after its repairs (top_cts_8), and -98.6 ps, TNS -14.5 ns, with the SRAM clock targets and hold repair in passes of 3c703f9 (top_cts_9), 346 of the 376 misses from `res_ready` to the result pin registers. The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_9, top_cts_8, top_cts_7 | c8ed717, e7142e3, 135c952, 3c703f9 |
-| hold at FF | 8 ps uncertainty, no violation | tile: +6.0 ps at sign-off, the ECO having aimed at the tile's own 6 ps margin (sign-off run 5, tile_route_10). Top, scratch sessions on placement 16 with the tile's clock-tree views and placement parasitics: before repair -136.6 ps on 8,959 endpoints; the stage's hold repair called twice met its 3 ps margin on every endpoint (+3.0 ps), and the stage ended at -25.3 ps, TNS -146.2 ps, after its last setup repair (top_cts_9) | tile_route_10, top_cts_9 | e5ba332, 3c703f9 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 17 (every lane's result pin registers and their hold multiplexers beside their pins): 0.0 ps at placement; its clock tree stage on the routed tile's views: -44.8 ps on 9 endpoints after its first setup repair, stage not ended at the record (top_cts_10). Placement 16: -4.8 ps at placement, -99.3 ps (TNS -14.7 ns) at the end of its clock tree stage on the routed tile's views, most misses from `res_ready` to the result pin registers (top_cts_10). The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_10, top_cts_7 | c8ed717, 3c703f9, 118f8f7 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +6.0 ps at sign-off, the ECO having aimed at the tile's own 6 ps margin (sign-off run 5, tile_route_10). Top, clock tree stage on placement 16 and the routed tile's views: -124.1 ps on 9,762 endpoints before repair; three hold repair passes met the 3 ps margin on every endpoint, and the stage ended at -25.3 ps, TNS -146.2 ps, after its last setup repair (top_cts_10) | tile_route_10, top_cts_10 | e5ba332, 3c703f9 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.0% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_10, top_cts_4 (placement 14) | e5ba332, 4f47fb0 |
@@ -128,18 +129,17 @@ In short:
   top_rtl_1: `axi_arvalid` is gated by `rst_n` itself, so it is low at every edge of a reset; the
   core's half of the register handshake takes no core reset, so a read cut by one is performed
   once and its data holds while the configuration side takes it; and each lane has three fill
-  credits, so it takes an R beat in every cycle. Placement 16 reads -4.8 ps of setup. Hold is the
-  top's main risk: its tree's branches part near the root, so two registers share about 70 ps of
-  some 450 ps of insertion at FF, and the 5% derate on the rest costs about 45 ps of hold. Before
-  repair 8,959 endpoints missed at FF, most of the TNS on the SRAMs' write data and the scan
-  inputs (top_cts_8). The clock tree stage now moves each SRAM's clock between the hold needs of
-  its inputs and of its read data (SRAM write-data TNS -44.4 ns against -91.6 ns before repair),
-  and calls the hold repair again while it gains: in scratch sessions the second call met the
-  3 ps margin on every endpoint, and the stage ended at hold -25.3 ps (TNS -146.2 ps) and setup
-  -98.6 ps after its last setup repair, most setup misses from `res_ready` to the result pin
-  registers (top_cts_9). Those figures are on the tile's clock-tree views and
-  placement parasitics. The stage itself on the routed tile's views, the top's route, ECO, GDS,
-  sign-off run and flat timing have not run.
+  credits, so it takes an R beat in every cycle. Hold is the top's main risk: its tree's branches
+  part near the root, so two registers share about 70 ps of some 450 ps of insertion at FF, and
+  the 5% derate on the rest costs about 45 ps of hold (top_cts_9). The clock tree stage moves each
+  SRAM's clock between the hold needs of its inputs and of its read data, and calls the hold
+  repair again while it gains. On placement 16 and the routed tile's views it ended at hold
+  -25.3 ps (TNS -146.2 ps) and setup -99.3 ps after its last setup repair, most setup misses from
+  `res_ready` into the result pin registers' hold multiplexers (top_cts_10). Placement 17 puts
+  those registers and multiplexers beside their pins in every lane; after its tree, 220 registers
+  on port paths stay more than 20 ps late against the clock's mean, up to 150.8 ps, and its clock
+  tree stage had not ended at the record (top_cts_10). The top's route, ECO, GDS, sign-off run and
+  flat timing have not run.
 - Over the whole die `check_drc` in a new session read 441 small markers on a route stage database
   of the tile that the router's count did not hold (tile_route_8); sign-off's drc on 36 of the 112
   windows and its routing check pass.
