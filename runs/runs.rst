@@ -503,10 +503,10 @@ level; ``signoff run --record`` writes it.
      - 19,725.9 (cells)
    * - top clock tree 10 on placement 17 (top_cts_10)
      - dms_top
-     - clock tree stage on the routed tile's views; figures after its first setup repair and first hold repair pass, stage not ended at the record
-     - -44.8 (9 endpoints)
-     - n/a
-     - -81.0
+     - clock tree stage on the routed tile's views, SRAM clock targets, hold repair in passes
+     - -91.6
+     - -3,624.8
+     - -1.0
      - n/a
      - not routed
      - n/a

@@ -81,7 +81,7 @@ Placement 16 had read setup -4.8 ps (TNS -9.4 ps), its worst from ``res_ready[3]
 Clock tree stage on placement 17
 --------------------------------
 
-``make top-cts FLOW_THREADS=8`` on placement 17 and the routed tile's views. From its log
+``make top-cts FLOW_THREADS=8`` on placement 17 and the routed tile's views (118f8f7). From its log
 (``build/dms_top/cts/dms_top.cts.log``)::
 
   port clocks: clk, 1574 registers on port paths, mean ss 766.4, ff 478.2 ps
@@ -105,3 +105,21 @@ input buffer, at the north end of the lane's pin registers (y 72 to 153 um); the
 multiplexer took 99.6 ps at the end of that tree. In lane 1 the port's input buffer and the
 NOR2 that takes ``res_ready[1]`` sit at y = 288 um, and the path runs 135 um south to its
 register at y = 153 um.
+
+The stage ran to its end, in about two hours (``build/dms_top/cts/cts.txt``)::
+
+  cells 156087 (without taps), SLVT 6.1%
+  setup WNS -91.6 ps, TNS -3624.8 ps at SS
+  hold worst slack -1.0 ps, TNS -1.0 ps at FF
+  clk at SS: register arrival 695.3 to 918.0 ps, mean 767.3 ps, skew 222.8 ps
+  clk at FF: register arrival 439.7 to 562.5 ps, mean 478.6 ps, skew 122.9 ps
+
+The second hold repair pass met the 3 ps margin on every endpoint. The legalization of the hold
+buffers (up to 71.5 um of displacement) left setup at -126.1 ps on 335 endpoints; the last setup
+repair took it to -34.3 ps on 133 endpoints, and the legalization of its 64 changed cells (up to
+44.0 um) to -91.6 ps. Against placement 16's stage, setup TNS is a quarter (-3.6 ns against
+-14.7 ns) and hold is -1.0 ps against -25.3 ps, while the worst setup path is no better. It is
+``res_ready[1]`` to ``lane[1].u_results.res_sent_q_reg`` (-91.6 ps), the register that returns
+a transfer at the pins to the grant, which stays with the lane's queue about 250 um west of the
+pins: one path through an AND3 and three buffers, one of them 137.7 ps behind a long wire. Next in
+``cts_setup.rpt`` come lane 3's pin registers (-53.6 ps on ``res_pin_q_reg[54]``).
