@@ -14,11 +14,14 @@
 # One clocked early by more than $port_clock_tolerance ps gets delay buffers
 # in front of its clock pin, the first reckoned at $port_clock_step ps each,
 # later ones at their measured delay. One clocked late moves to the leaf net,
-# under the same clock gate or none, whose driver's arrival plus the wire to
-# the register ($port_clock_wire ps/um, within $port_clock_reach um) comes
-# nearest the mean. Up to four rounds, each measured again. Before them, the
-# leaves whose registers are mostly late port registers have their drivers
-# moved to earlier tree nets (retap_late_leaves).
+# under the same clock gate (or a copy of it) or none, whose driver's arrival
+# plus the wire to the register ($port_clock_wire ps/um, within
+# $port_clock_reach um) comes nearest the mean; one still later than twice the tolerance with no such
+# leaf may move to a tree net above the leaves. Up to four rounds, each
+# measured again. Before them, the clock gates whose registers are mostly
+# late port registers have their clock input moved to earlier tree nets
+# (retap_late_gates), then the leaves of that kind have their drivers moved
+# so (retap_late_leaves).
 #
 # Sourced at the end of flow/block_clocks.tcl where the stage is asked to
 # (FLOW_PORT_CLOCKS), once the tiles' clock pins are joined.
@@ -54,6 +57,13 @@ proc port_register_insts {} {
 
 # The gate a clock net hangs from through buffers (its instance name), the
 # clock port's name for a net that hangs from the port, or "" for neither.
+# The copies that split_clock_gates.tcl makes of a gate share its clock,
+# enable and test enable, so they count as the gate itself: a late register
+# may move to a leaf of another copy. On placement 17 one copy of lane 1's
+# result pin gate kept 14 registers 134 um apart, the tree put its first
+# buffer at one end and its leaf buffers at the other, and two of its
+# registers came 150 ps after the clock's mean, beside leaves of the gate's
+# other copies.
 proc clock_domain {net} {
   set seen 0
   while {[llength [$net getBTerms]] == 0} {
@@ -71,7 +81,8 @@ proc clock_domain {net} {
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      return [$driver getName]
+      regsub {_split[0-9]+$} [$driver getName] {} gate
+      return $gate
     }
     if {![string match BUF* $master]} {
       return ""
@@ -253,6 +264,119 @@ proc retap_late_leaves {insts latencies means} {
   }
   return $moved
 }
+# The clock gate above a register's clock pin, through the tree's buffers,
+# or "" where there is none.
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set seen 0} {$seen < 64 && $net ne "NULL"} {incr seen} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# registers below a gate's output, through the tree's buffers
+proc gate_register_count {gate} {
+  set count 0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        incr count
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $count
+}
+
+# A clock gate whose registers are mostly late port registers has its clock
+# input moved to an earlier tree net of its own domain within
+# $port_clock_retap um, aimed at their median lateness. Below a gate every
+# leaf is about as late, so no leaf move can help its registers: on
+# placement 17 the registers of the reader's R pin gate came up to 58 ps
+# after the clock's mean at SS, the gate and its two buffer levels all
+# placed among them.
+proc retap_late_gates {insts latencies means} {
+  set late {}
+  foreach inst $insts {
+    set offsets [register_offsets $inst $latencies $means]
+    if {abs([worst_offset $offsets]) <= $::port_clock_tolerance} continue
+    set ss_offset [dict get $offsets ss]
+    if {$ss_offset <= 0} continue
+    set gate [register_gate $inst]
+    if {$gate eq ""} continue
+    dict lappend late [$gate getName] $ss_offset
+  }
+  set sources ""
+  set moved 0
+  set taken {}
+  set block [ord::get_db_block]
+  dict for {name offsets} $late {
+    set gate [$block findInst $name]
+    if {[llength $offsets] * 2 < [gate_register_count $gate]} continue
+    if {$sources eq ""} {
+      set sources [tree_net_sources]
+    }
+    set input [$gate findITerm CLK]
+    set input_net [$input getNet]
+    if {$input_net eq "NULL"} continue
+    set domain [clock_domain $input_net]
+    if {$domain eq "" || ![dict exists $sources $domain]} continue
+    set source_arrival ""
+    foreach other [$input_net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source_arrival [get_property [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    if {$source_arrival eq ""} continue
+    set lateness [lindex [lsort -real $offsets] [expr {[llength $offsets] / 2}]]
+    set aim [expr {$source_arrival - $lateness}]
+    lassign [$input getAvgXY] ok bx by
+    set best ""
+    set best_error $lateness
+    foreach candidate [dict get $sources $domain] {
+      lassign $candidate candidate_net arrival x y
+      if {$candidate_net eq $input_net} continue
+      if {[dict exists $taken [$candidate_net getName]] || [gate_output $candidate_net]} continue
+      set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($::dbu)}]
+      if {$distance > $::port_clock_retap} continue
+      set error [expr {abs($arrival + $::port_clock_wire * $distance - $aim)}]
+      if {$error < $best_error - 5.0} {
+        set best $candidate_net
+        set best_error $error
+      }
+    }
+    if {$best ne "" && [clock_domain $best] eq $domain} {
+      $input disconnect
+      $input connect $best
+      dict set taken [$best getName] 1
+      incr moved
+    }
+  }
+  return $moved
+}
 # whether a net is driven by a clock gate
 proc gate_output {net} {
   foreach iterm [$net getITerms] {
@@ -340,6 +464,14 @@ foreach clock [all_clocks] {
     puts [format "port clocks, %s: before, registers on port paths %.1f to %.1f ps off the mean" \
       $clock_name [lindex $spread 0] [lindex $spread end]]
   }
+  for {set round 1} {$round <= 2} {incr round} {
+    set moved [retap_late_gates $insts $latencies $means]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set latencies [latency_by_name $pins]
+    puts "port clocks, $clock_name gate round $round: $moved late gates moved to earlier tree nets"
+    if {!$moved} break
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set moved [retap_late_leaves $insts $latencies $means]
     estimate_parasitics -placement
@@ -351,6 +483,7 @@ foreach clock [all_clocks] {
   set ss_mean [expr {[dict get $means ss] * 1e12}]
   for {set round 1} {$round <= 4} {incr round} {
     set candidates [clock_net_candidates]
+    set sources ""
     set taken {}
     set added 0
     set moved 0
@@ -392,6 +525,22 @@ foreach clock [all_clocks] {
           if {$error < $best_error - 5.0} {
             set best $net
             set best_error $error
+          }
+        }
+        if {$best eq "" && $ss_offset > 2 * $port_clock_tolerance} {
+          if {$sources eq ""} {
+            set sources [tree_net_sources]
+          }
+          foreach candidate [expr {[dict exists $sources $domain] ? [dict get $sources $domain] : {}}] {
+            lassign $candidate net arrival x y
+            if {[gate_output $net] || $net eq [$clock_pin getNet]} continue
+            set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+            if {$distance > $port_clock_reach} continue
+            set error [expr {abs($arrival + $port_clock_wire * $distance - $ss_mean)}]
+            if {$error < $best_error - 5.0} {
+              set best $net
+              set best_error $error
+            }
           }
         }
         if {$best ne "" && $best ne [$clock_pin getNet]} {
