@@ -510,3 +510,39 @@ level; ``signoff run --record`` writes it.
      - n/a
      - not routed
      - n/a
+   * - top clock tree A on placement 17, scratch (top_cts_11)
+     - dms_top
+     - clock tree stage with small gate groups split again over 120 um and the port clock step's gate moves; the split is not kept
+     - -131.6
+     - -51,615.4
+     - 0.4
+     - n/a
+     - not routed
+     - n/a
+   * - top clock tree 11 on placement 17 (top_cts_11)
+     - dms_top
+     - clock tree stage on the routed tile's views; port clock step with gate copies as one domain and late gates moved earlier (7a96655)
+     - -54.1
+     - -8,888.1
+     - -1.0
+     - n/a
+     - not routed
+     - n/a
+   * - top route stage on clock tree 10, placement 17 (top_cts_11)
+     - dms_top
+     - global route's congestion iterations, in the 42nd of at most 50 after 5 h 16 min; stopped
+     - n/a
+     - n/a
+     - n/a
+     - not finished
+     - not routed
+     - n/a
+   * - first global route pass on clock tree 11, scratch (top_cts_11)
+     - dms_top
+     - the route settings' global route without its congestion iterations
+     - n/a
+     - n/a
+     - n/a
+     - 90,991 (total overflow)
+     - not routed
+     - n/a
