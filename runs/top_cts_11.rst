@@ -163,11 +163,15 @@ placement 17 with placement 16, whose pin registers and multiplexers were left t
   placement 17: total overflow 64745 (M2 15159, M4 14006, M6 30204), wire 3,117,033 um
 
 Placement 17 has 238,658 um (8%) more wire and 3.4 times the overflow, with 20% more demand on M6.
-Not yet checked: which nets make the difference. One reading that fits is that the cells that
+Which nets make the difference is not read yet. One reading was that the cells that
 ``flow/top_port_registers.tcl`` moves east with each pin register (the cell on its D pin and the
 combinational cells that drive only that cell) take in more of the result path than the hold
-multiplexer, so that several wires per result bit, not one, cross the east tile column. Placement
-15's global route (try L, top_cts_7) had no overflow after its iterations in 51 minutes.
+multiplexer, so that several wires per result bit cross the east tile column. A scratch session
+on placement 17's database does not bear it out: the 1,728 cells beside 864 fixed pin registers
+(AO21, OA211, OA21 and NAND2) have 655 inputs driven from more than 100 um west of their
+register, 0.76 for each register, where each register's D net would otherwise cross, and 4,097
+inputs from nearer. Placement 15's global route (try L, top_cts_7) had no overflow after its
+iterations in 51 minutes.
 
 The database of that stage would be of top_cts_10's tree, which the clock tree stage of 7a96655
 replaces; the next route stage runs on clock tree 11.
