@@ -453,7 +453,10 @@ the free entry at the queue's tail in every cycle that it holds a result, whethe
 also goes straight to the pins, and the pin register keeps a waiting result through a hold
 multiplexer on ``res_ready``. A gate is clocked about 400 ps ahead of the registers it feeds, so an
 enable behind the 400 ps input budget of ``res_ready`` could not be met (Top clock tree 1: six
-tries, one cause each).
+tries, one cause each). The result for the pins, the queue's head or else the stage, is kept as a
+net of its own through synthesis, so that ``res_ready``'s logic stays in that multiplexer beside
+the register and each bit crosses from the queue to the pins on one wire (Top placement 18: one
+wire a bit from the queue to the result pins).
 
 Register block
 --------------

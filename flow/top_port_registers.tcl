@@ -2,8 +2,9 @@
 # before global placement ("every port is registered next to its pin",
 # Architecture, Ports).
 #
-# Result streams: each lane's result pin register (res_data and res_valid) of
-# the lanes named in top_port_register_lanes. The tile stacks reach the east
+# Result streams: each lane's result pin register (res_data and res_valid),
+# and the register that takes res_ready (res_sent_q), of the lanes named in
+# top_port_register_lanes. The tile stacks reach the east
 # edge of the core, so for most pins that site lies at the east end of a tile
 # channel. Left free, the placer put lane 2's pin registers up to 135 um from
 # their pins and the queue 190 um west of them, and res_ready, which arrives
@@ -141,11 +142,15 @@ proc place_near {inst x y} {
 
 # The hold multiplexer in front of a result pin register: the cell that
 # drives its D pin, and the cells that drive only that cell, where none of
-# them is a register. res_ready selects through them, 400 ps into the cycle.
-# Left to the placer, they sat with the queue: on placement 16 lane 3's
-# OA211 lay 190 um west of its register, so res_ready crossed that distance
-# twice, and after the clock tree's setup repair 357 endpoints from res_ready
-# were below 0, down to -95.6 ps (top_cts_10).
+# them is a register, up to the beat from the queue (pin_next). res_ready
+# selects through them, 400 ps into the cycle. Left to the placer, they sat
+# with the queue: on placement 16 lane 3's OA211 lay 190 um west of its
+# register, so res_ready crossed that distance twice, and after the clock
+# tree's setup repair 357 endpoints from res_ready were below 0, down to
+# -95.6 ps (top_cts_10). Before pin_next was kept as a net, synthesis merged
+# the queue's select into that OA211, and with it beside the register each bit
+# of lane 1 had four wires from the queue across the east tile stack instead
+# of one (placement 17, top_place_6).
 proc sole_load {net} {
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
     return 0
@@ -183,6 +188,9 @@ proc multiplexer_cells {register} {
   set cells [list $driver]
   foreach iterm [$driver getITerms] {
     if {![$iterm isInputSignal] || ![sole_load [$iterm getNet]]} continue
+    # the beat from the queue (pin_next, kept as a net by synthesis) is
+    # where the multiplexer begins: its driver stays with the queue
+    if {[string match {*pin_next*} [[$iterm getNet] getName]]} continue
     set up [net_driver [$iterm getNet]]
     if {$up ne "" && [combinational $up] && [lsearch -exact $cells $up] < 0} {
       lappend cells $up
@@ -216,7 +224,9 @@ set worst 0
 set beside 0
 set left 0
 foreach lane $top_port_register_lanes {
-  set pairs [list [list "res_valid\[$lane\]" "lane\[$lane\].u_results.res_valid_pin_q_reg"]]
+  # res_sent_q takes res_ready in the same cycle, so it sits at the ready pin
+  set pairs [list [list "res_valid\[$lane\]" "lane\[$lane\].u_results.res_valid_pin_q_reg"] \
+               [list "res_ready\[$lane\]" "lane\[$lane\].u_results.res_sent_q_reg"]]
   for {set bit 0} {$bit < 216} {incr bit} {
     lappend pairs [list "res_data\[[expr {216 * $lane + $bit}]\]" "lane\[$lane\].u_results.res_pin_q_reg\[$bit\]"]
   }
@@ -311,7 +321,7 @@ foreach pair $scan_pairs {
   incr scan_placed
 }
 close $report
-puts [format "top port registers: %d result pin registers, at most %.1f um from their pins' row" $placed $worst]
+puts [format "top port registers: %d result port registers, at most %.1f um from their pins' row" $placed $worst]
 puts "top port registers: $beside multiplexer cells beside their registers, $left left to the placer"
 if {$placed && !$beside} {
   error "top port registers: no multiplexer cell found in front of the result pin registers"

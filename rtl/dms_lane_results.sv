@@ -138,13 +138,16 @@ module dms_lane_results #(
     .gated_clk   (pin_clk)
   );
 
+  // The beat for the pins, the queue's head or else the stage, is one wire a
+  // bit from the queue to the pin register. It is kept as a net through
+  // synthesis, so that res_ready's logic stays in the hold multiplexer at the
+  // register and out of the queue's select.
+  (* keep *) logic [215:0] pin_next;
+  assign pin_next = queue_empty ? stage_data_q : queue_data[read_ptr_q];
+
   always_ff @(posedge pin_clk) begin
-    if (!pin_free) begin
-      res_pin_q <= res_pin_q;
-    end else if (!queue_empty) begin
-      res_pin_q <= queue_data[read_ptr_q];
-    end else begin
-      res_pin_q <= stage_data_q;
+    if (pin_free) begin
+      res_pin_q <= pin_next;
     end
   end
 
