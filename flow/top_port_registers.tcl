@@ -148,9 +148,9 @@ proc place_near {inst x y} {
 # register, so res_ready crossed that distance twice, and after the clock
 # tree's setup repair 357 endpoints from res_ready were below 0, down to
 # -95.6 ps (top_cts_10). Before pin_next was kept as a net, synthesis merged
-# the queue's select into that OA211, and with it beside the register each bit
-# of lane 1 had four wires from the queue across the east tile stack instead
-# of one (placement 17, top_place_6).
+# the queue's select and the stage bypass into that OA211, and with it beside
+# the register each bit had two wires from the lane's queue to the east edge
+# instead of one (placement 17, top_place_6).
 proc sole_load {net} {
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
     return 0

@@ -546,3 +546,30 @@ level; ``signoff run --record`` writes it.
      - 90,991 (total overflow)
      - not routed
      - n/a
+   * - first global route pass on placements 16 and 17, scratch (top_place_6)
+     - dms_top
+     - the route settings' global route without its congestion iterations, on the placed databases
+     - n/a
+     - n/a
+     - n/a
+     - 19,324 and 64,745 (total overflow)
+     - not routed
+     - n/a
+   * - top placement 18 (top_place_6)
+     - dms_top
+     - placement with the queue's beat for the pins kept as one net, the multiplexer beside each pin register stopping at it, and res_sent_q beside the ready pin (91a0716)
+     - 0.0
+     - 0.0
+     - -26.2
+     - n/a
+     - not routed
+     - 19,597.5 (cells)
+   * - first global route pass on placement 18, scratch (top_place_6)
+     - dms_top
+     - the route settings' global route without its congestion iterations
+     - n/a
+     - n/a
+     - n/a
+     - 23,688 (total overflow)
+     - not routed
+     - n/a

@@ -173,5 +173,9 @@ register, 0.76 for each register, where each register's D net would otherwise cr
 inputs from nearer. Placement 15's global route (try L, top_cts_7) had no overflow after its
 iterations in 51 minutes.
 
+That count took each input's nearest driver, which on a long net is a repair buffer. Read
+through the buffer chains, the moved cells did bring two wires a bit from the queue where one would
+do (top_place_6).
+
 The database of that stage would be of top_cts_10's tree, which the clock tree stage of 7a96655
 replaces; the next route stage runs on clock tree 11.

@@ -6,7 +6,7 @@ bilinearly filtered height texture, and returns the displaced positions to the i
 is one ASAP7 hard macro at 1.0 GHz: a control top (`dms_top`) with four lanes, 24 SRAMs and one AXI4
 read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 
-![dms_top placed (placement 17, top_cts_10): tiles in lane groups with four M8 supply rows each, SRAM columns, lane logic in 24 um strips and the tile channels, every lane's result pin registers along the east edge, the north-east keep-out](runs/dms_top_place.png)
+![dms_top placed (placement 18, top_place_6): tiles in lane groups with four M8 supply rows each, SRAM columns, lane logic in 24 um strips and the tile channels, every lane's result pin registers along the east edge, the north-east keep-out](runs/dms_top_place.png)
 
 ![dms_tile routed and filled (tile_route_10, ECO 5)](runs/dms_tile_final.png)
 
