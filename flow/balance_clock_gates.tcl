@@ -234,8 +234,14 @@ for {set round 1} {$round <= 3} {incr round} {
 # The first round reckons each buffer at $gate_delay_step ps. Later rounds
 # reckon a gate's buffers at what they were measured to add to its registers'
 # mean (a buffer near the end of a long wire adds more than its own delay),
-# and take buffers out where the gate came out late; a gate keeps the delay
-# measured for its buffers once they are all taken out.
+# but never at less than $gate_delay_step ps, and take buffers out where the
+# gate came out late; a gate keeps the delay measured for its buffers once
+# they are all taken out. With a floor of 5 ps, a gate whose registers had
+# moved little with its first buffers (other gates' buffers load the same
+# leaf) was reckoned at a few ps a buffer, and the last round, which nothing
+# measures after, gave it up to eight: on placement 18 (top_cts_12) lane 0's
+# request gate copy 5 came out 267 ps late, and the request tag registers
+# behind it were the stage's worst setup paths, at -203.9 ps.
 set gate_state {}
 foreach gate $gates {
   lassign $gate inst pins
@@ -253,7 +259,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [dict get $gate_state [$inst getName]] first_mean step
     set count [llength [gate_buffers $inst]]
     if {$count > 0 && $mean > $first_mean} {
-      set step [expr {max(5.0, ($mean - $first_mean) / $count)}]
+      set step [expr {max($gate_delay_step, ($mean - $first_mean) / $count)}]
       dict set gate_state [$inst getName] [list $first_mean $step]
     }
     set deficit [expr {$reference - $mean}]
@@ -277,6 +283,30 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   puts "clock gate balance, round $round: $inserted buffers added before $early gates, $removed taken out before $late gates"
   if {!$inserted && !$removed} break
+}
+# Then only buffers come out, where a gate is still more than half a buffer
+# late, so that no round ends unmeasured with buffers just added.
+for {set round 1} {$round <= 3} {incr round} {
+  set removed 0
+  set late 0
+  foreach gate $gates {
+    lassign $gate inst pins
+    set mean [mean_arrival $pins]
+    if {$mean eq ""} continue
+    set step [lindex [dict get $gate_state [$inst getName]] 1]
+    set count [llength [gate_buffers $inst]]
+    set change [expr {min($count, int(floor(($mean - $reference) / $step + 0.5)))}]
+    if {$change > 0} {
+      incr late
+      for {set k 0} {$k < $change} {incr k} {
+        incr removed [remove_gate_buffer $inst]
+      }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "clock gate trim, round $round: $removed buffers taken out before $late gates"
+  if {!$removed} break
 }
 set spread {}
 foreach gate $gates {

@@ -283,6 +283,21 @@ foreach iterm $block_clock_pins {
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 puts [format "register mean after the blocks' clock pins were joined: %.1f ps at SS" [expr {[dict get $clock_means ss] * 1e12}]]
 
+# The multiplexer cells that the grid stage fixed beside the result pin
+# registers (FIRM, flow/top_port_registers.tcl) are released before repair:
+# repair resizes some of them, and each repair round's legalization moves
+# only the new and resized cells, so that a resized FIRM cell stayed on its
+# locked neighbours (15 overlaps, DPL-0033, on clock tree 13 of placement
+# 18, top_cts_12). The registers stay fixed.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus PLACED
+  incr released
+}
+puts "fixed cells released before repair: $released"
+
 # Registers on port paths are then brought to the clock's mean arrival where
 # the stage is asked to (FLOW_PORT_CLOCKS), see flow/port_clocks.tcl.
 if {[info exists ::env(FLOW_PORT_CLOCKS)] && $::env(FLOW_PORT_CLOCKS)} {
