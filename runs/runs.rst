@@ -573,3 +573,39 @@ level; ``signoff run --record`` writes it.
      - 23,688 (total overflow)
      - not routed
      - n/a
+   * - top clock tree 12 on placement 18 (top_cts_12)
+     - dms_top
+     - clock tree stage on the routed tile's views; lane 0's request gate copy behind eight of the gate balance's buffers
+     - -203.9
+     - -101,334.5
+     - -4.2
+     - n/a
+     - not routed
+     - n/a
+   * - top clock tree 13 on placement 18 (top_cts_12)
+     - dms_top
+     - gate balance with a floor of 18 ps a buffer and trim rounds; stopped in its last legalization (DPL-0033, resized fixed cells)
+     - -63.4 (before the stop)
+     - n/a
+     - -16.9 (before the stop)
+     - n/a
+     - not routed
+     - n/a
+   * - top clock tree 14 on placement 18 (top_cts_12)
+     - dms_top
+     - the port registers' multiplexer cells released before repair (a892bf3)
+     - -63.2
+     - -13,572.2
+     - -16.9
+     - n/a
+     - not routed
+     - n/a
+   * - first global route pass on clock tree 14, scratch (top_cts_12)
+     - dms_top
+     - the route settings' global route without its congestion iterations
+     - n/a
+     - n/a
+     - n/a
+     - 34,881 (total overflow)
+     - not routed
+     - n/a

@@ -13,17 +13,15 @@ read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 The design is **not signed off**. The stitched tile was taken through scan, the clock tree,
 routing, its ECO at its own 6 ps hold margin, fill and GDS, and a whole `signoff run` of it gave
 `SIGNOFF PASS dms_tile: 26 passed` (sign-off run 5, tile_route_10), with setup +3.9 ps at SS and
-hold +6.0 ps at FF. The top's RTL has three repairs (top_rtl_1). Its clock tree stage on the
-routed tile's views ended on placement 16 at setup -99.3 ps and hold -25.3 ps, most setup misses
-from `res_ready` into the result pin registers' hold multiplexers, which sat up to 250 um from the
-pins (top_cts_10). Placement 17 fixes every lane's pin registers beside their pins with their
-multiplexers next to them, and reads setup 0.0 ps at placement; its clock tree stage ended at
-setup -91.6 ps (TNS -3.6 ns against -14.7 ns) and hold -1.0 ps, the worst setup path from
-`res_ready[1]` to a register that stays with lane 1's queue (top_cts_10). With the port registers'
-clocks brought within 41 ps of the mean (150.7 ps before), the stage ends at setup -54.1 ps
-(TNS -8.9 ns) and hold -1.0 ps (top_cts_11). Placement 17's global route overflows, mostly
-horizontally beside and along the east tile column (top_cts_11); the top's route, ECO, GDS and
-sign-off run are open.
+hold +6.0 ps at FF. The top's RTL has three repairs (top_rtl_1). Each lane's result pin registers
+sit beside their pins with the multiplexer that `res_ready` selects through, and the beat for the
+pins comes from the lane's queue on one kept net a bit (placement 18, top_place_6); its first
+global route pass overflows 23,688 against 64,745 for placement 17, whose moved multiplexers had
+drawn two wires a bit from the queue. The clock tree stage on placement 18 ends at setup -63.2 ps
+(TNS -13.6 ns) and hold -16.9 ps, with the clock gates' delay buffers trimmed after their balance
+(clock tree 14, top_cts_12), and the first global route pass on that stage's database
+overflows 34,881 against 90,991 on placement 17's (top_cts_12, top_cts_11). The top's route, ECO,
+GDS and sign-off run are open.
 
 ## Targets and measured results
 
@@ -33,8 +31,8 @@ figure names the run in `runs/` that made it.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +3.9 ps at SS, hold +6.0 ps at FF, both modes, every corner (sign-off run 5); extracted after the route stage -40.9 ps and +2.6 ps, closed by the ECO (381 threshold swaps, 9 slew buffers, hold buffers to its 6 ps margin) | tile_route_10 | 39110e6, e5ba332 |
-| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 17 (every lane's result pin registers and their hold multiplexers beside their pins): 0.0 ps at placement; its clock tree stage on the routed tile's views: -54.1 ps, TNS -8.9 ns, worst from `res_ready[1]` to `lane[1].u_results.res_sent_q_reg`, which stays with the lane's queue (top_cts_11); -91.6 ps, TNS -3.6 ns before the port clock step's gate moves (top_cts_10). Placement 16: -4.8 ps at placement, -99.3 ps (TNS -14.7 ns) at the end of its clock tree stage on the routed tile's views, most misses from `res_ready` to the result pin registers (top_cts_10). The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_cts_11, top_cts_10, top_cts_7 | c8ed717, 118f8f7, 7a96655 |
-| hold at FF | 8 ps uncertainty, no violation | tile: +6.0 ps at sign-off, the ECO having aimed at the tile's own 6 ps margin (sign-off run 5, tile_route_10). Top, clock tree stage on the routed tile's views: on placement 17, -151.4 ps before repair, two hold repair passes met the 3 ps margin on every endpoint, and the stage ended at -1.0 ps, TNS -1.0 ps, after its last setup repair (top_cts_10; the same with the new port clock step, top_cts_11); on placement 16, -25.3 ps, TNS -146.2 ps (top_cts_10) | tile_route_10, top_cts_10, top_cts_11 | e5ba332, 3c703f9 |
+| core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 18 (the beat for the pins on one kept net a bit, the pin registers' multiplexers beside them, `res_sent_q` at the ready pin): 0.0 ps at placement (top_place_6); its clock tree stage on the routed tile's views: -63.2 ps, TNS -13.6 ns, worst from `res_ready[3]` through the shared `pin_free` net to lane 3's pin registers (clock tree 14, top_cts_12). Placement 17: -54.1 ps, TNS -8.9 ns at the end of its clock tree stage (top_cts_11). The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_place_6, top_cts_12, top_cts_11, top_cts_7 | 91a0716, a892bf3 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +6.0 ps at sign-off, the ECO having aimed at the tile's own 6 ps margin (sign-off run 5, tile_route_10). Top, clock tree stage on the routed tile's views: on placement 18, -107.9 ps before repair, three hold repair passes met the 3 ps margin on every endpoint, and the stage ended at -16.9 ps, TNS -55.1 ps, after its last setup repair (clock tree 14, top_cts_12); on placement 17, -1.0 ps (top_cts_11) | tile_route_10, top_cts_12, top_cts_11 | e5ba332, a892bf3 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
 | SLVT share | at most 25% of cells | tile 7.0% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_10, top_cts_4 (placement 14) | e5ba332, 4f47fb0 |
@@ -133,28 +131,22 @@ In short:
   top_rtl_1: `axi_arvalid` is gated by `rst_n` itself, so it is low at every edge of a reset; the
   core's half of the register handshake takes no core reset, so a read cut by one is performed
   once and its data holds while the configuration side takes it; and each lane has three fill
-  credits, so it takes an R beat in every cycle. Hold is the top's main risk: its tree's branches
-  part near the root, so two registers share about 70 ps of some 450 ps of insertion at FF, and
-  the 5% derate on the rest costs about 45 ps of hold (top_cts_9). The clock tree stage moves each
-  SRAM's clock between the hold needs of its inputs and of its read data, and calls the hold
-  repair again while it gains. On placement 16 and the routed tile's views it ended at hold
-  -25.3 ps (TNS -146.2 ps) and setup -99.3 ps after its last setup repair, most setup misses from
-  `res_ready` into the result pin registers' hold multiplexers (top_cts_10). Placement 17 puts
-  those registers and multiplexers beside their pins in every lane. The port clock step now
-  counts a clock gate's copies as one domain and moves late gates to earlier tree nets; after it
-  the registers on port paths lie -20.4 to +41.0 ps off the clock's mean on the stage's final
-  database (up to 150.7 ps before), against sign-off's 50 ps, and the stage ends at setup
-  -54.1 ps (TNS -8.9 ns) and hold -1.0 ps, the worst setup path from `res_ready[1]` to the
-  register of lane 1 that returns a transfer to the grant, about 250 um west of the pins
-  (top_cts_11). Placement 17 does not route yet: the route stage on top_cts_10's tree was still
-  in global route's congestion iterations after more than five hours (the 42nd of at most 50)
-  and was stopped, and a first global route pass on clock tree 11 reads a total overflow of
-  90,991, nine tenths horizontal, in the lane logic beside the east tile column and in the east
-  band of result pin registers (top_cts_11). On the placed databases the same pass reads 3.4
-  times placement 16's overflow and 8% more wire on placement 17 (top_cts_11), so the pin
-  registers' move east brings the congestion; which of its nets do is not yet read. Detailed
-  routing has not started. The top's ECO,
-  GDS, sign-off run and flat timing have not run.
+  credits, so it takes an R beat in every cycle. The lane results unit of 91a0716 keeps the beat
+  for the pins as a net of its own, with the same function. Hold is the top's main risk: its
+  tree's branches part near the root, so two registers share about 70 ps of some 450 ps of
+  insertion at FF, and the 5% derate on the rest costs about 45 ps of hold (top_cts_9). The clock
+  tree stage moves each SRAM's clock between the hold needs of its inputs and of its read data,
+  and calls the hold repair again while it gains. On placement 18 it ends at setup -63.2 ps
+  (TNS -13.6 ns) and hold -16.9 ps after its last setup repair; the registers on port paths lie
+  -29.0 to 38.0 ps off the clock's mean after the port clock step, against sign-off's 50 ps; the
+  worst setup paths run from `res_ready[3]` through one repair buffer of the shared `pin_free`
+  net, which takes 269 ps, to lane 3's pin registers (clock tree 14, top_cts_12). The gate
+  balance still leaves one gate's registers 187.5 ps after the ungated mean, as the tree built
+  them, and the tree nets above the gates grow later after the balance by steps not yet
+  separated (top_cts_12). Placement 18's first global route pass overflows 23,688 (placement 16:
+  19,324; placement 17: 64,745; top_place_6); placement 17's route stage had not ended its global
+  route after more than five hours (top_cts_11). Placement 18 has not been routed. The top's
+  ECO, GDS, sign-off run and flat timing have not run.
 - Over the whole die `check_drc` in a new session read 441 small markers on a route stage database
   of the tile that the router's count did not hold (tile_route_8); sign-off's drc on 36 of the 112
   windows and its routing check pass.
