@@ -165,17 +165,25 @@ test:
 test-steps: model-test function xcheck xcheck-bad early check-floorplan scan-sim-tile scan-sim-bad
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each, then
-# the project's own scripts on the final databases. Every step runs; the target
-# fails if any of them failed.
+# the project's own scripts on the final databases. Every step runs, each
+# level's sign-off whatever became of the other level's flow; the target fails
+# if any of them failed.
 SIGNOFF_OUT ?= build/signoff
-signoff: tile-final top-final views
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-tile signoff-top
+signoff:
 	status=0; \
-	signoff run signoff/dms_tile.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dms_tile || status=1; \
-	signoff run signoff/dms_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dms_top || status=1; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	for step in xcheck xcheck-bad scan-sim scan-sim-bad flat-timing check-targets check-floorplan; do \
 	  $(MAKE) $$step SCAN_STAGE=final TOP_CHECK_STAGE=final || { echo "$$step failed"; status=1; }; \
 	done; \
 	exit $$status
+signoff-tile: tile-final
+	signoff run signoff/dms_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dms_tile
+signoff-top: top-final views
+	signoff run signoff/dms_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dms_top
 
 # Hand-off views of both levels in build/views/LEVEL: GDS, LEF, Liberty at SS
 # and FF (and TT), netlist, SPEF, SDC of each mode and the scan-chain definitions.

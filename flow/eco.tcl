@@ -6,14 +6,22 @@
 # again. The timing is that of the route stage's extracted parasitics.
 #
 # Misses that the swaps leave (at the top, those that the tile's final views
-# bring, since the top routes on the tile's early views) get one round of
-# repair with new cells: the cells already placed are locked, repair adds and
-# sizes cells, the new and changed ones are legalized, the nets on their pins
-# lose their wires, and those nets alone are routed again. The stage then
-# extracts its own parasitics.
+# bring, since the top routes on the tile's early views) get repair with new
+# cells, in one pass ("nets") or up to two ("whole", below): the cells
+# already placed are locked, repair adds and
+# sizes cells, the new and changed ones are legalized, and the nets on their
+# pins lose their wires. FLOW_ECO_ROUTE says what is routed again: "nets"
+# (the default, the top) those nets alone, "whole" (the tile) every signal
+# net, whose wires are all destroyed so that the detailed router routes the
+# whole level from its global route guides, as the route stage does. The
+# stage then extracts its own parasitics.
 
 set stage eco
 set stage_corners {ss ff}
+set eco_route [expr {[info exists ::env(FLOW_ECO_ROUTE)] ? $::env(FLOW_ECO_ROUTE) : "nets"}]
+if {$eco_route ni {nets whole}} {
+  error "FLOW_ECO_ROUTE is nets, whole or unset, not $eco_route"
+}
 source flow/load.tcl
 source flow/settings/$design.route.tcl
 source flow/reroute.tcl
@@ -35,15 +43,14 @@ proc read_parasitics {} {
 read_parasitics
 # The constraints are read once the parasitics are, since the port budgets
 # count from the register nearest the clock's mean arrival, which is only
-# that register with the wires' parasitics (runs/top_route_2.rst).
+# that register with the wires' parasitics.
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
 # Rounds of swaps, the paths taken in each, the slack aimed at (ps) and the
 # slack that a swap must leave on the other check. The hold target is the
-# level's own hold margin, and at least the 3.8 ps by which sign-off read an
-# input's hold at FF below this stage's figure on the trial tile (Tile back
-# end 1). The repair with new cells aims at the same target.
+# level's own hold margin, and at least 5 ps. The repair with new cells aims
+# at the same target.
 set eco_rounds 6
 set eco_paths 500
 set eco_setup_target 2
@@ -205,12 +212,9 @@ swap_rounds ""
 
 # repair with new cells, where the swaps left misses or a pin's slew is over
 # its limit at either corner on the extracted parasitics
-set setup_worst [sta::worst_slack -max -scene ss]
-set hold_worst [sta::worst_slack -min -scene ff]
 # load pins over their slew limit, by net: {net {pin ...} ...}. A driver pin
-# over its limit puts every load pin of its net in the list: the tile's ECO
-# on the route of tile back end 10 read one on the QN pin of a return data
-# register, whose taps are spread over the window multiplexers.
+# over its limit, such as a register's QN pin whose taps are spread out, puts
+# every load pin of its net in the list.
 proc slew_loads {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -252,130 +256,150 @@ proc slew_loads {} {
   }
   return $loads
 }
-set slew_violations [sta::max_slew_violation_count]
-set slew_drivers {}
-set slew_loads [slew_loads]
-figure "pins over their slew limit: $slew_violations, on [dict size $slew_loads] nets"
-if {$slew_violations > 0 && ![dict size $slew_loads]} {
-  error "$slew_violations slew violations, none read from the report"
-}
-if {$setup_worst < 0 || $hold_worst < $eco_hold_target || $slew_violations > 0} {
-  # master and placement status of every cell before the repair
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+# In whole mode the repair lays every wire again, which moves a load's slew
+# by several percent, so loads above (1 - eco_slew_margin) of the kit's limit
+# (its default_max_transition, 320 ps) count as over it while the loads to
+# buffer are chosen, and the repair runs again, up to eco_repair_passes times
+# in all, while the new extraction leaves misses or slew violations.
+set kit_slew_limit 320
+set eco_slew_margin [expr {$eco_route eq "whole" ? 0.15 : 0.0}]
+set eco_repair_passes [expr {$eco_route eq "whole" ? 2 : 1}]
+for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
+  set setup_worst [sta::worst_slack -max -scene ss]
+  set hold_worst [sta::worst_slack -min -scene ff]
+  if {$eco_slew_margin > 0} {
+    set_max_transition [expr {(1.0 - $eco_slew_margin) * $kit_slew_limit}] [current_design]
   }
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+  set slew_violations [sta::max_slew_violation_count]
+  set slew_drivers {}
+  set slew_loads [slew_loads]
+  figure [format "repair pass %d: pins over %.0f%% of their slew limit: %d, on %d nets" $pass [expr {100.0 * (1.0 - $eco_slew_margin)}] $slew_violations [dict size $slew_loads]]
+  if {$slew_violations > 0 && ![dict size $slew_loads]} {
+    error "$slew_violations slew violations, none read from the report"
   }
-  global_route -start_incremental
-  # Sign-off read up to 0.341 ns at FF against the kit's 0.32 ns on 19 of
-  # the 79 loads of one BUFx10, 0.319 ns at SS. The resizer estimates every
-  # net it looks at again from the global route, on which those loads are
-  # within the limit (repair_design found 5 other nets and left these, tile
-  # back end 9), so the loads over their limit on the extracted parasitics
-  # get a buffer of their own, net by net, halfway between their driver and
-  # their centre. At their centre, the buffer in front of the one register
-  # of a long input wire took 175.6 ps behind 35.2 fF of that wire, and the
-  # tile's ECO on the route of tile back end 10 ended at -39.8 ps of setup.
-  dict for {net pins} $slew_loads {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+  if {$eco_slew_margin > 0} {
+    set_max_transition $kit_slew_limit [current_design]
+  }
+  if {$setup_worst >= 0 && $hold_worst >= $eco_hold_target && $slew_violations == 0} {
+    break
+  }
+    # master and placement status of every cell before the repair
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$sum_x / [llength $pins]}]
-    set y [expr {$sum_y / [llength $pins]}]
-    # halfway from the driver, which splits the wire's resistance and
-    # capacitance between the two stages
-    if {[dict exists $slew_drivers $net]} {
-      lassign [dict get $slew_drivers $net] driver_x driver_y
-      set x [expr {($x + $driver_x) / 2.0}]
-      set y [expr {($y + $driver_y) / 2.0}]
+    foreach {layer adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
     }
-    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    insert_buffer -net $net -load_pins $pins -buffer_cell $eco_slew_buffer \
-      -buffer_name eco_slew -net_name eco_slew_net -location $location
-    figure [format "slew: %d loads of %s behind a new %s at (%.2f, %.2f) um" [llength $pins] $net \
-      $eco_slew_buffer {*}$location]
-  }
-  if {[sta::worst_slack -max -scene ss] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
-  }
-  if {[sta::worst_slack -min -scene ff] < $eco_hold_target} {
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  # the cells that repair added or changed; the rest are locked while these
-  # are legalized
-  set locked {}
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    global_route -start_incremental
+    # The resizer estimates every net it looks at again from the global
+    # route, on which loads over their limit on the extracted parasitics can
+    # be within it, so those loads get a buffer of their own, net by net,
+    # halfway between their driver and their centre: at their centre, the
+    # buffer in front of the one register of a long input wire would drive
+    # that whole wire.
+    dict for {net pins} $slew_loads {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
       }
-    } else {
-      lappend changed $inst
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr {$sum_x / [llength $pins]}]
+      set y [expr {$sum_y / [llength $pins]}]
+      # halfway from the driver, which splits the wire's resistance and
+      # capacitance between the two stages
+      if {[dict exists $slew_drivers $net]} {
+        lassign [dict get $slew_drivers $net] driver_x driver_y
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+      }
+      set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      insert_buffer -net $net -load_pins $pins -buffer_cell $eco_slew_buffer \
+        -buffer_name eco_slew -net_name eco_slew_net -location $location
+      figure [format "slew: %d loads of %s behind a new %s at (%.2f, %.2f) um" [llength $pins] $net \
+        $eco_slew_buffer {*}$location]
     }
-  }
-  detailed_placement -max_displacement $legalize_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
+    if {[sta::worst_slack -max -scene ss] < 0} {
+      repair_timing -setup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
+    }
+    if {[sta::worst_slack -min -scene ff] < $eco_hold_target} {
+      unset_case_analysis [get_ports scan_en]
+      repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    # the cells that repair added or changed; the rest are locked while these
+    # are legalized
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      } else {
+        lappend changed $inst
       }
     }
-  }
-  figure "repair with new cells: [llength $changed] cells added or changed, [llength $nets] nets routed again"
-  destroy_wires $nets
-  global_route -end_incremental
-  # The clock tree's nets with a non-default rule lose it before the detailed
-  # route. Read again from the database, their routes gave 541 metal spacing
-  # markers on M1 and M2 (against the supply rails) in a detailed route that
-  # changed nothing, and none once the rule was cleared (scratch sessions on
-  # the routed stitched tile, tile back end 9); the ECO of tile back end 8
-  # stayed at 1,203 markers, most of them on those nets. Their wires keep the
-  # rule's width and spacing where the router does not touch them.
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
+    detailed_placement -max_displacement $legalize_displacement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
-  }
-  set violations [detailed_route_attempts $out/eco_drc.rpt]
-  if {$violations > 0} {
-    write_db $out/$design.drc.odb
-    error "the ECO's detailed route leaves $violations violations, see $out/eco_drc.rpt"
-  }
-  # Extraction drops the router's patches from the database it runs on
-  # (route.tcl), and the stage writes its database after the swaps below, so
-  # the routed database is extracted in a session of its own
-  # (flow/extract.tcl). Sign-off of tile back end 9's first ECO, whose
-  # database was written after extraction, read 15,719 M2 minimum-area
-  # markers and noted that no wire had a patch.
-  write_db $out/$design.routed.odb
-  set spef $out/$design.spef
-  exec env EXTRACT_DB=$out/$design.routed.odb EXTRACT_SPEF=$spef openroad -exit -no_init flow/extract.tcl \
-    > $out/extract.log 2>@1
-  read_parasitics
-  timing_figures "after repair with new cells, extracted"
-  figure "pins over their slew limit, extracted: [sta::max_slew_violation_count]"
-  # The new cells' nets were repaired on global-route parasitics; swaps
-  # again on the extracted ones (tile back end 9's second ECO ended at
-  # -0.4 ps of setup after its design repair).
-  swap_rounds "extracted, "
+    check_placement
+    set nets {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+    figure "repair with new cells: [llength $changed] cells added or changed, [llength $nets] nets routed again"
+    destroy_wires $nets
+    global_route -end_incremental
+    # The clock tree's nets with a non-default rule lose it before the detailed
+    # route, since routes read again from the database with the rule give
+    # metal spacing markers against the supply rails on M1 and M2. Their wires
+    # keep the rule's width and spacing where the router does not touch them.
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+    if {$eco_route eq "whole"} {
+      set signal_nets {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+          lappend signal_nets $net
+        }
+      }
+      destroy_wires $signal_nets
+      figure "whole level routed again: [llength $signal_nets] signal nets lose their wires"
+    }
+    set violations [detailed_route_attempts $out/eco_drc.rpt]
+    if {$violations > 0} {
+      write_db $out/$design.drc.odb
+      error "the ECO's detailed route leaves $violations violations, see $out/eco_drc.rpt"
+    }
+    # Extraction drops the router's patches (minimum-area fills) from the
+    # database it runs on (route.tcl), and the stage writes its database after
+    # the swaps below, so the routed database is extracted in a session of its
+    # own (flow/extract.tcl).
+    write_db $out/$design.routed.odb
+    set spef $out/$design.spef
+    exec env EXTRACT_DB=$out/$design.routed.odb EXTRACT_SPEF=$spef openroad -exit -no_init flow/extract.tcl \
+      > $out/extract.log 2>@1
+    read_parasitics
+    timing_figures "after repair with new cells, extracted"
+    figure "pins over their slew limit, extracted: [sta::max_slew_violation_count]"
+    # The new cells' nets were repaired on global-route parasitics; swaps
+    # again on the extracted ones.
+    swap_rounds "extracted, "
 }
 close $log
 

@@ -5,6 +5,10 @@
 OPENROAD ?= openroad -exit -no_init
 YOSYS ?= yosys
 FLOW_THREADS ?= 4
+# The detailed router's result depends on its thread count, and the same count
+# gives the same route, so the stages that route in detail (route and ECO) run
+# at this count whatever FLOW_THREADS says, and their stamps name it.
+ROUTE_THREADS := 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 TILE_RTL_FILES ?= $(sort $(wildcard rtl/dms_clock_gate.sv rtl/dms_prefix_*.sv rtl/dms_tile*.sv))
 
@@ -42,8 +46,11 @@ tile_floorplan_hash := $(call hash,$(tile_synth_hash),$(common_tcl) flow/floorpl
 tile_pdn_hash := $(call hash,$(tile_floorplan_hash),$(common_tcl) flow/pdn.tcl)
 tile_place_hash := $(call hash,$(tile_pdn_hash),$(common_tcl) flow/place.tcl flow/scan_stitch.tcl constraints/dms_tile.func.sdc)
 tile_cts_hash := $(call hash,$(tile_place_hash),$(common_tcl) flow/cts.tcl constraints/dms_tile.func.sdc)
-tile_route_hash := $(call hash,$(tile_cts_hash),$(common_tcl) flow/route.tcl flow/route_check.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl)
-tile_eco_hash := $(call hash,$(tile_route_hash),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl constraints/dms_tile.func.sdc)
+tile_route_hash := $(call hash,$(tile_cts_hash) $(ROUTE_THREADS),$(common_tcl) flow/route.tcl flow/route_check.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl)
+# The tile's ECO routes the whole tile again once it has added cells
+# (flow/eco.tcl); the top's routes again only the nets of its new cells.
+TILE_ECO_ROUTE := whole
+tile_eco_hash := $(call hash,$(tile_route_hash) $(ROUTE_THREADS) $(TILE_ECO_ROUTE),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_tile.route.tcl constraints/dms_tile.func.sdc)
 tile_final_hash := $(call hash,$(tile_eco_hash),$(common_tcl) flow/final.tcl flow/settings/dms_tile.route.tcl scripts/write_gds.py)
 # The tile's views for the top. The hand-off views in build/dms_tile/views
 # come from the final database (TILE_VIEWS=place takes the placed one, for the
@@ -88,9 +95,9 @@ $(call stamp,dms_tile,place,$(tile_place_hash)): $(call stamp,dms_tile,pdn,$(til
 $(call stamp,dms_tile,cts,$(tile_cts_hash)): $(call stamp,dms_tile,place,$(tile_place_hash))
 	$(call run_stage,dms_tile,cts,$(OPENROAD) flow/cts.tcl)
 $(call stamp,dms_tile,route,$(tile_route_hash)): $(call stamp,dms_tile,cts,$(tile_cts_hash))
-	$(call run_route_stage,dms_tile,)
+	$(call run_route_stage,dms_tile,FLOW_THREADS=$(ROUTE_THREADS))
 $(call stamp,dms_tile,eco,$(tile_eco_hash)): $(call stamp,dms_tile,route,$(tile_route_hash))
-	$(call run_stage,dms_tile,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,dms_tile,eco,FLOW_THREADS=$(ROUTE_THREADS) FLOW_ECO_ROUTE=$(TILE_ECO_ROUTE) $(OPENROAD) flow/eco.tcl)
 $(call stamp,dms_tile,final,$(tile_final_hash)): $(call stamp,dms_tile,eco,$(tile_eco_hash))
 	$(call run_stage,dms_tile,final,PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/final.tcl)
 
@@ -127,8 +134,8 @@ top_place_hash := $(call hash,$(top_pdn_hash),$(common_tcl) flow/place.tcl flow/
 TOP_GATE_SPLIT_SPAN ?= 60
 TOP_GATE_SPLIT_GROUP ?= 16
 top_cts_hash := $(call hash,$(top_place_hash) $(tile_views_early_hash) $(TOP_GATE_SPLIT_SPAN) $(TOP_GATE_SPLIT_GROUP),$(common_tcl) flow/cts.tcl flow/split_clock_gates.tcl flow/balance_clock_gates.tcl flow/block_clocks.tcl flow/top_hold_repair.tcl flow/port_clocks.tcl constraints/dms_top.func.sdc)
-top_route_hash := $(call hash,$(top_cts_hash),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl)
-top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl constraints/dms_top.func.sdc)
+top_route_hash := $(call hash,$(top_cts_hash) $(ROUTE_THREADS),$(common_tcl) flow/route.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl)
+top_eco_hash := $(call hash,$(top_route_hash) $(tile_views_hash) $(ROUTE_THREADS),$(common_tcl) flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl constraints/dms_top.func.sdc)
 top_final_hash := $(call hash,$(top_eco_hash) $(tile_final_hash),$(common_tcl) flow/final.tcl flow/settings/dms_top.route.tcl flow/top_tile_masters.tcl flow/top_hold_repair.tcl scripts/write_gds.py)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final
@@ -152,11 +159,11 @@ $(call stamp,dms_top,place,$(top_place_hash)): $(call stamp,dms_top,pdn,$(top_pd
 $(call stamp,dms_top,cts,$(top_cts_hash)): $(call stamp,dms_top,place,$(top_place_hash)) $(call stamp,dms_tile,views_early,$(tile_views_early_hash))
 	$(call run_stage,dms_top,cts,FLOW_BLOCK_VIEWS=views_early FLOW_GATE_SPLIT_SPAN=$(TOP_GATE_SPLIT_SPAN) FLOW_GATE_SPLIT_GROUP=$(TOP_GATE_SPLIT_GROUP) FLOW_GATE_BALANCE=1 FLOW_PORT_CLOCKS=1 $(OPENROAD) flow/cts.tcl)
 $(call stamp,dms_top,route,$(top_route_hash)): $(call stamp,dms_top,cts,$(top_cts_hash))
-	$(call run_stage,dms_top,route,FLOW_BLOCK_VIEWS=views_early $(OPENROAD) flow/route.tcl)
+	$(call run_stage,dms_top,route,FLOW_BLOCK_VIEWS=views_early FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
 # The ECO is the first stage of the top on the tile's final views: it mends
 # what they move. The top's GDS takes in the tile's final GDS.
 $(call stamp,dms_top,eco,$(top_eco_hash)): $(call stamp,dms_top,route,$(top_route_hash)) $(call stamp,dms_tile,views,$(tile_views_hash))
-	$(call run_stage,dms_top,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,dms_top,eco,FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
 $(call stamp,dms_top,final,$(top_final_hash)): $(call stamp,dms_top,eco,$(top_eco_hash)) $(call stamp,dms_tile,final,$(tile_final_hash))
 	$(call run_stage,dms_top,final,PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/final.tcl)
 

@@ -58,9 +58,9 @@ proc violation_boxes {report} {
 # Cells with a pin within margin of a marker move to the nearest free sites
 # of their own row or the rows around (within 10 um), never back onto their
 # own sites; the nets on their signal pins are returned. Cells that placement
-# fixed (FIRM: the tile's register slots) or locked stay. A round on the
-# marker's two nets alone brought the tile's last short back at the same spot
-# (tile back end 6), although neither net had a wire in the marker's box.
+# fixed (FIRM: the tile's register slots) or locked stay. Moving the cells
+# frees the pin that a short can lie over when neither named net has a wire
+# in the marker's box.
 proc move_cells_at_boxes {boxes margin} {
   set block [ord::get_db_block]
   set nets {}
@@ -175,26 +175,17 @@ proc destroy_wires {nets} {
 # markers left; returns the count of violations at the end. The database and
 # the router's report are written before the rounds (DESIGN.drc.odb and
 # ROUTE_drc_first.rpt beside the report), since each round runs the router's
-# first iteration over the whole die again (16 minutes on the tile, tile
-# back end 10) and a stopped run would lose the route; with resume set, the
-# rounds start from that database, already read, and that report. Before
-# the rounds every net loses the tree's non-default rule (double spacing), as
-# in the ECO (flow/eco.tcl): a detailed route over wires that carry the rule
-# reads metal spacing markers against the rails on them, and the tile's last
-# short lay between a signal pin and two clock root nets that carried it.
-# The wires keep the rule's width and spacing where the router does not touch
-# them. Rounds resumed from the saved route of tile back end 10 that cleared
-# the rule only on the marked nets went from 28 markers to 526, 503 of them
-# metal spacing on M1 and M2, most on the corner gates' clock nets that kept it.
+# first iteration over the whole die again and a stopped run would lose the
+# route; with resume set, the rounds start from that database, already read,
+# and that report. Before the rounds every net loses the tree's non-default
+# rule (double spacing), as in the ECO (flow/eco.tcl), since a detailed route
+# over wires that carry the rule reads metal spacing markers against the
+# rails on them. The wires keep the rule's width and spacing where the router
+# does not touch them.
 #
 # Round 1 takes the nets that the markers name; no cell moves. Later rounds
 # take those and the nets of the cells with a pin within 0.1 um of a marker,
-# which move first (move_cells_at_boxes). In tile back end 10 the first
-# detailed route left 28 markers in one area of 27 by 12 um. A round that
-# moved the 30 cells beside them (up to 9 um, away from their nets' guides)
-# and routed their 110 nets again began at 1,921 markers and was at 248 after
-# six iterations; one that routed again the 296 nets with a guide over a
-# marker, moving no cell, began at 3,736 and 4,763 markers.
+# which move first (move_cells_at_boxes).
 proc detailed_route_rounds {report {resume 0}} {
   set first [file rootname $report]_first.rpt
   if {$resume} {
@@ -253,12 +244,9 @@ proc detailed_route_rounds {report {resume 0}} {
 
 # The detailed router, on a routed database read from disk, can stop on a
 # pin for which it finds no access point (DRT-1231), on a net that was not
-# touched: the tile's ECO stage of tile back end 8 stopped so in the router's
-# iteration 2, on the scan enable pin of a result register, as both routes
-# from a saved database of tile back end 7 had, and the rounds of tile back
-# end 10, resumed from the saved route, stopped so in their first iteration.
-# The net on each such pin then loses its wire too, and the detailed route
-# runs again, at most $detailed_route_attempts times in all; where the stop came in a round,
+# touched, such as the scan enable pin of a result register. The net on each
+# such pin then loses its wire too, and the detailed route runs again, at
+# most $detailed_route_attempts times in all; where the stop came in a round,
 # the rounds start again from the first route's report, on the wires left.
 set detailed_route_attempts 6
 proc detailed_route_attempts {report {resume 0}} {

@@ -2,24 +2,20 @@
 # counted after its rounds are looked for again on the written database, in a
 # session of its own.
 #
-# Within the route stage's session, the router kept reporting the tile's last
-# short where the tile's database holds no shape of the named net: after the
-# reroute round had moved the cell whose pin it named 4.05 um away, the
-# router still reported the short against that pin's old place, while the
-# net had been routed to the pin's new place (runs/tile_route_7.rst). The
-# router's check_drc on the same database, read in a new session, finds no
-# violation within 6 um of that marker (runs/tile_route_8.rst). This step
-# runs only where route.tcl ran to its end (its antenna check passed) and
-# stopped on the router's count alone. It runs check_drc on a box around each
-# remaining marker, checks that every signal net with two or more pins has a
-# wire and that the placement is legal, and then goes on as route.tcl would have: the database, extraction
+# Within the route stage's session, the router can keep reporting a marker
+# against a pin's old place after a reroute round has moved the cell and
+# routed the net to its new place. This step runs only where route.tcl ran to
+# its end (its antenna check passed) and stopped on the router's count alone.
+# It runs check_drc on a box around each remaining marker, checks that every
+# signal net with two or more pins has a wire and that the placement is
+# legal, and then goes on as route.tcl would have: the database, extraction
 # and the timing reports.
 #
 # The check is held to the markers' boxes: over the whole die, check_drc in a
-# new session reads several hundred small spacing, end-of-line and width
-# markers that the router's own count, in the stage, did not hold (tile route
-# 8), and the whole die at once took 39 GB within four minutes. The kit's
-# deck on the GDS, in sign-off, is the whole-die check.
+# new session reads small spacing, end-of-line and width markers that the
+# router's own count, in the stage, does not hold, and over the whole tile at
+# once it took 39 GB within four minutes (tile back end 8). The kit's deck on
+# the GDS, in sign-off, is the whole-die check.
 
 set stage route
 set stage_corners {ss ff}
@@ -122,7 +118,7 @@ foreach corner $stage_corners {
   read_spef -corner $corner $out/$design.spef
 }
 # The constraints are read once the parasitics are, since the port budgets
-# count from the register nearest the clock's mean arrival (runs/top_route_2.rst).
+# count from the register nearest the clock's mean arrival.
 read_sdc constraints/$design.func.sdc
 timing_figures "detailed route, extracted"
 close $figures

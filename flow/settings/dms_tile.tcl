@@ -46,7 +46,9 @@ set legalize_displacement {150 80}
 # clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set cts_options {}
+# The tree's nets carry no non-default rule (-apply_ndr none): its root nets
+# are routed at the signal pitch, as every other net of the tile is.
+set cts_options {-apply_ndr none}
 set clock_wire_layer M5
 set min_clock_layer M4
 set setup_margin 0
