@@ -264,6 +264,14 @@ proc slew_loads {} {
 set kit_slew_limit 320
 set eco_slew_margin [expr {$eco_route eq "whole" ? 0.15 : 0.0}]
 set eco_repair_passes [expr {$eco_route eq "whole" ? 2 : 1}]
+# Hold repair with new cells aims at the hold target; in whole mode, which
+# lays every wire again from the global route as the route stage does, it aims
+# where the route stage's hold repair does (route_hold_margin, where the
+# level's route settings give one).
+set eco_hold_repair_margin $eco_hold_target
+if {$eco_route eq "whole" && [info exists route_hold_margin]} {
+  set eco_hold_repair_margin [expr {max($eco_hold_target, $route_hold_margin)}]
+}
 for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
   set setup_worst [sta::worst_slack -max -scene ss]
   set hold_worst [sta::worst_slack -min -scene ff]
@@ -325,9 +333,9 @@ for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
     if {[sta::worst_slack -max -scene ss] < 0} {
       repair_timing -setup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
     }
-    if {[sta::worst_slack -min -scene ff] < $eco_hold_target} {
+    if {[sta::worst_slack -min -scene ff] < $eco_hold_repair_margin} {
       unset_case_analysis [get_ports scan_en]
-      repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
+      repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent 5
       set_case_analysis 0 [get_ports scan_en]
     }
     # the cells that repair added or changed; the rest are locked while these
@@ -406,6 +414,21 @@ close $log
 lassign [slvt_count] slvt cells
 figure [format "eco: %d swaps, SLVT %d of %d cells, %.1f%%" $swaps $slvt $cells [expr {100.0 * $slvt / $cells}]]
 timing_figures "after the ECO"
+# What the ECO leaves under its targets is written as a miss: setup under 0 at
+# SS, hold under the level's hold target at FF, pins over their slew limit.
+set setup_worst [sta::worst_slack -max -scene ss]
+set hold_worst [sta::worst_slack -min -scene ff]
+set slew_violations [sta::max_slew_violation_count]
+if {$setup_worst < 0} {
+  figure [format "miss: setup WNS %.1f ps at SS after the ECO" $setup_worst]
+}
+if {$hold_worst < $eco_hold_target} {
+  figure [format "miss: hold worst slack %.1f ps at FF after the ECO, under the hold target of %.1f ps" \
+    $hold_worst $eco_hold_target]
+}
+if {$slew_violations > 0} {
+  figure "miss: $slew_violations pins over their slew limit after the ECO"
+}
 close $figures
 
 write_db $out/$design.odb

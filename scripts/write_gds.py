@@ -45,7 +45,9 @@ def drop_short_end_segments(text, half_widths):
     """The DEF with the last point of a signal wire removed where that point has
     no extension and lies less than half the layer's width from the point
     before it on the same layer, where that point before has the default
-    extension.
+    extension and ends a segment of the same path on that layer (a point or
+    via before it in the path). A stub that begins its own path, with no
+    segment ending where it starts, is kept: nothing else of the path covers it.
 
     The detailed router ends some wires with such a stub (3 nm on M2, after a
     via). Read segment by segment, as the database holds them, the segment
@@ -65,6 +67,7 @@ def drop_short_end_segments(text, half_widths):
     last = None
     last_is_point = False
     last_extended = False
+    last_ends_segment = False
     skip_rect = False
     virtual = False
     tokens = list(re.finditer(r"\([^)]*\)|\S+", text[start:end]))
@@ -102,10 +105,11 @@ def drop_short_end_segments(text, half_widths):
             y = last[1] if values[1] == "*" else int(values[1])
             following = tokens[index + 1].group(0) if index + 1 < len(tokens) else ";"
             if (len(values) == 3 and values[2] == "0" and last_is_point and last_extended
-                    and following in (";", "NEW", "+")
+                    and last_ends_segment and following in (";", "NEW", "+")
                     and abs(x - last[0]) + abs(y - last[1]) < half_widths.get(layer, 0)):
                 removed.append((start + match.start(), start + match.end()))
                 continue
+            last_ends_segment = last is not None and not virtual
             last, last_is_point, last_extended = (x, y), not virtual, len(values) == 2
             virtual = False
             continue
