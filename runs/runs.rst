@@ -609,3 +609,66 @@ level; ``signoff run --record`` writes it.
      - 34,881 (total overflow)
      - not routed
      - n/a
+   * - tile back end 11, route stage with the tree's non-default rule, scratch (tile_route_11)
+     - dms_tile
+     - route stage of 97e0c1f at 8 threads from an empty build folder; detailed route stopped in its iteration 0 after 28 minutes
+     - 0.0 (global route, after repair)
+     - 0.0
+     - +6.9 (global route)
+     - 0
+     - 12,984 at 70% of iteration 0
+     - n/a
+   * - tile back end 11, route stage without the rule (tile_route_11)
+     - dms_tile
+     - tree built with -apply_ndr none; detailed route 0 after iteration 7, the same at 8, 6 and 4 threads
+     - -14.2 (extracted)
+     - -114.9
+     - +1.9 (extracted)
+     - 0
+     - 0
+     - n/a
+   * - tile ECO on back end 11, new cells' nets only, scratch (tile_route_11)
+     - dms_tile
+     - ECO of 97e0c1f (6 threads): 30 new or changed cells, their 60 nets routed again; reroute round 2 stopped
+     - n/a
+     - n/a
+     - +2.9 (before repair)
+     - 0
+     - 170 after reroute round 1
+     - n/a
+   * - tile ECO on back end 11, whole route, first version (tile_route_11)
+     - dms_tile
+     - whole tile routed again after repair, no slew margin: 0 after iteration 5; final, sign-off run (not recorded): fail electrical, 34 pins over the slew limit on one net
+     - 0.0 (after swaps; -17.4 extracted before them)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - n/a
+   * - tile ECO on back end 11, clean checkout of 0eba79a, and sign-off run 6 (tile_route_11)
+     - dms_tile
+     - slew margin of 15%, two repair passes, each routed whole to 0; final; sign-off run 6: SIGNOFF FAIL, drc and lvs (gds/wires, one M2 stub missing from the GDS)
+     - 0.0
+     - 0
+     - +5.5 (under the tile's 6 ps)
+     - 0
+     - 0; gds/wires fails in drc and lvs
+     - n/a
+   * - tile ECO on back end 11, hold repair aimed at 9 ps, scratch (tile_route_12)
+     - dms_tile
+     - whole-tile ECO, two passes routed to 0; setup left under 0 at disp_data_q_reg[39]
+     - -1.5
+     - -1.5
+     - +7.4
+     - 0
+     - 0
+     - n/a
+   * - tile back end 12: ECO with hold repair aimed at 12 ps, final, sign-off run 7 (tile_route_12)
+     - dms_tile
+     - from a clean checkout (route stage of back end 11); two repair passes routed to 0; GDS writer keeps a stub that begins its own path; sign-off run 7: SIGNOFF PASS
+     - 0.0 (+4.3 at sign-off)
+     - 0
+     - +8.9
+     - 0
+     - 0; sign-off's routing, drc (36 of 112 windows) and lvs pass
+     - 7,417 (cells, sign-off)

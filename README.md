@@ -8,12 +8,15 @@ read manager, over twelve instances of one hardened logic tile (`dms_tile`).
 
 ![dms_top placed (placement 18, top_place_6): tiles in lane groups with four M8 supply rows each, SRAM columns, lane logic in 24 um strips and the tile channels, every lane's result pin registers along the east edge, the north-east keep-out](runs/dms_top_place.png)
 
-![dms_tile routed and filled (tile_route_10, ECO 5)](runs/dms_tile_final.png)
+![dms_tile routed and filled (tile back end 12, sign-off run 7, tile_route_12)](runs/dms_tile_final.png)
 
-The design is **not signed off**. The stitched tile was taken through scan, the clock tree,
-routing, its ECO at its own 6 ps hold margin, fill and GDS, and a whole `signoff run` of it gave
-`SIGNOFF PASS dms_tile: 26 passed` (sign-off run 5, tile_route_10), with setup +3.9 ps at SS and
-hold +6.0 ps at FF. The top's RTL has three repairs (top_rtl_1). Each lane's result pin registers
+The design is **not signed off**. The stitched tile was taken from a clean checkout through scan,
+the clock tree, routing, its ECO, fill and GDS, and a whole `signoff run` of it gave
+`SIGNOFF PASS dms_tile: 25 passed` (sign-off run 7, tile_route_12; lock is checked in the
+project's checkout, `LOCK PASS`), with setup +4.3 ps at SS and hold +8.9 ps at FF, above the
+tile's own 6 ps margin. The top's stages below ran on the views of an earlier tile (sign-off
+run 5, tile_route_10); the views of sign-off run 7's tile are written, and the top has not run
+on them. The top's RTL has three repairs (top_rtl_1). Each lane's result pin registers
 sit beside their pins with the multiplexer that `res_ready` selects through, and the beat for the
 pins comes from the lane's queue on one kept net a bit (placement 18, top_place_6); its first
 global route pass overflows 23,688 against 64,745 for placement 17, whose moved multiplexers had
@@ -30,26 +33,26 @@ figure names the run in `runs/` that made it.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +3.9 ps at SS, hold +6.0 ps at FF, both modes, every corner (sign-off run 5); extracted after the route stage -40.9 ps and +2.6 ps, closed by the ECO (381 threshold swaps, 9 slew buffers, hold buffers to its 6 ps margin) | tile_route_10 | 39110e6, e5ba332 |
+| core clock, tile | 1.0 GHz at SS | stitched tile at sign-off: setup +4.3 ps at SS, hold +8.9 ps at FF, both modes, every corner (sign-off run 7); extracted after the route stage -14.2 ps and +1.9 ps, closed by the ECO (252 threshold swaps; 19 slew buffers and 846 hold buffers in two repair passes, the tile routed again whole after each) | tile_route_12, tile_route_11 | 0eba79a, 281ff95 |
 | core clock, top | 1.0 GHz at SS, WNS no worse than -50 ps at placement | placement 18 (the beat for the pins on one kept net a bit, the pin registers' multiplexers beside them, `res_sent_q` at the ready pin): 0.0 ps at placement (top_place_6); its clock tree stage on the routed tile's views: -63.2 ps, TNS -13.6 ns, worst from `res_ready[3]` through the shared `pin_free` net to lane 3's pin registers (clock tree 14, top_cts_12). Placement 17: -54.1 ps, TNS -8.9 ns at the end of its clock tree stage (top_cts_11). The last route stage (try L on placement 15, RTL of 935ad20): -41.8 ps, TNS -3.1 ns at global route. Detailed routing open | top_place_6, top_cts_12, top_cts_11, top_cts_7 | 91a0716, a892bf3 |
-| hold at FF | 8 ps uncertainty, no violation | tile: +6.0 ps at sign-off, the ECO having aimed at the tile's own 6 ps margin (sign-off run 5, tile_route_10). Top, clock tree stage on the routed tile's views: on placement 18, -107.9 ps before repair, three hold repair passes met the 3 ps margin on every endpoint, and the stage ended at -16.9 ps, TNS -55.1 ps, after its last setup repair (clock tree 14, top_cts_12); on placement 17, -1.0 ps (top_cts_11) | tile_route_10, top_cts_12, top_cts_11 | e5ba332, a892bf3 |
+| hold at FF | 8 ps uncertainty, no violation | tile: +8.9 ps at sign-off, against the tile's own 6 ps margin; the ECO's hold repair aims at 12 ps, the route stage's margin, as it routes the whole tile again (sign-off run 7, tile_route_12). Top, clock tree stage on the routed tile's views: on placement 18, -107.9 ps before repair, three hold repair passes met the 3 ps margin on every endpoint, and the stage ended at -16.9 ps, TNS -55.1 ps, after its last setup repair (clock tree 14, top_cts_12); on placement 17, -1.0 ps (top_cts_11) | tile_route_12, top_cts_12, top_cts_11 | 281ff95, a892bf3 |
 | throughput | at least 3,960 hits per 1,000 cycles | 4,000 | bench, workload run (function run on 321c009) | c8ed717 |
 | fetch hit latency | exactly 7 cycles, request register to data register | held by an RTL assertion in every bench run | bench | 9324005 |
-| SLVT share | at most 25% of cells | tile 7.0% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_10, top_cts_4 (placement 14) | e5ba332, 4f47fb0 |
-| tile utilization | 58% | 58.0% of the core by synthesized area; 75.8% final, with taps, scan, tree and hold buffers (`scripts/check_targets.tcl`) | tile_route_1, tile_route_10 | 76104de, e5ba332 |
+| SLVT share | at most 25% of cells | tile 6.7% final (`scripts/check_targets.tcl`), top 7.4% placed | tile_route_12, top_cts_4 (placement 14) | 281ff95, 4f47fb0 |
+| tile utilization | 58% | 58.0% of the core by synthesized area; 76.5% final, with taps, scan, tree and hold buffers (`scripts/check_targets.tcl`) | tile_route_1, tile_route_12 | 76104de, 281ff95 |
 | tile cells | planned 52,000 (estimate 26,000) | 39,608 at synthesis | first_synthesis | 75370c9 |
 | top cells | planned 38,000 (estimate 19,000) | 113,439 at synthesis (open) | top_cts_3 (placement 13) | 935ad20 |
 | channels between tiles | at most 10 um | 9.99 um, floorplan check | top_place_2 | 4ad31bd |
 | north-east keep-out | 40 x 40 um free of cells and signal routing | free of cells (placement); routing not yet | top_place_4 | 76104de |
-| register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um on the final stitched tile (`scripts/check_targets.tcl`; `make check-targets-bad` refuses a register 5.40 um off) | tile_route_10 | e5ba332, 6184f59 |
-| layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 50,987 signal nets routed, highest M5 (target check; sign-off's routing check passes); top not routed | tile_route_10 | e5ba332 |
-| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off run 5; on the tile of sign-off runs 2 and 3, drc also passed three further draws of 36 windows (`--only drc --seed 2`, `3`, `4`) | tile_route_10, tile_route_9 | e5ba332, 7f79e2b |
-| port budgets, constraints | the specification's limits | pass in the stitched tile's whole run (sign-off run 5); the top's early run passes | tile_route_10, CI check | e5ba332 |
+| register slots | within 2 um in the routed tile | 2,234 registers, all at 0.00 um on the final stitched tile (`scripts/check_targets.tcl`, tile_route_12); `make check-targets-bad` refused a register 5.40 um off (tile_route_9) | tile_route_12, tile_route_9 | 281ff95, 6184f59 |
+| layers | tile M1-M5, top M1-M7, supply M8-M9 | stitched tile: all 51,833 signal nets routed, highest M5 (target check; sign-off's routing check passes, sign-off run 7); top not routed | tile_route_12 | 281ff95 |
+| tile layout checks | sign-off's drc, lvs, grid, routing | pass on the stitched tile (drc on 36 of 112 windows), sign-off run 7; on the tile of sign-off runs 2 and 3, drc also passed three further draws of 36 windows (`--only drc --seed 2`, `3`, `4`) | tile_route_12, tile_route_9 | 281ff95, 7f79e2b |
+| port budgets, constraints | the specification's limits | pass in the stitched tile's whole run (sign-off run 7); the top's early run passes | tile_route_12, CI check | 281ff95 |
 | RTL coverage | 90% of lines and branches | 100% of 1,095 lines, 361 of 362 branches (the reader's skid-buffer read, which three credits leave unreached), no exclusions | function run on 321c009 (top_rtl_1) | c8ed717 |
-| mutants | 85% of 30, 70% of 20 in control | top: 30 of 30 and 19 of 20 caught, control mutant 91 surviving (function run on 321c009, top_rtl_1); tile: 30 of 30 and 19 of 20 caught, control mutant 98 surviving (see open items) | top_rtl_1, tile_route_10 (sign-off run 5) | c8ed717, e5ba332 |
-| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift (1,977 to 1,978 on the final netlist, `make scan-sim-tile SCAN_STAGE=final`, tile_route_10); one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
-| static IR drop | 1% tile, 2% top | stitched tile 0.80% on VDD, 0.88% on VSS, fed by four M8 rows a rail over each tile (sign-off run 5; 3.18% and 3.89% with the three rows of the channel straps, run 3); top not run | tile_route_10, tile_route_9 | e5ba332, 472c3e1 |
-| tile power | | 20.2 mW (sign-off's power check, stitched tile, run 5) | tile_route_10 | e5ba332 |
+| mutants | 85% of 30, 70% of 20 in control | top: 30 of 30 and 19 of 20 caught, control mutant 91 surviving (function run on 321c009, top_rtl_1); tile: 30 of 30 and 19 of 20 caught, control mutant 98 surviving (see open items) | top_rtl_1, tile_route_12 (sign-off run 7) | c8ed717, 281ff95 |
+| scan | chains stitched, shift through every chain | tile 4 chains of 1,964 to 1,965 flops, all shift (1,977 to 1,978 on the final netlist, `make scan-sim-tile SCAN_STAGE=final`, tile_route_12); one broken link fails its chain alone; top 16 chains of 49 to 8,087 flops (tiles as shift registers from their chain definitions), all shift on the placed top | CI check, top_cts_3 (`make scan-sim-top`) | 6425372, 935ad20 |
+| static IR drop | 1% tile, 2% top | stitched tile 0.80% on VDD, 0.87% on VSS, fed by four M8 rows a rail over each tile (sign-off run 7; 3.18% and 3.89% with the three rows of the channel straps, run 3); top not run | tile_route_12, tile_route_9 | 281ff95, 472c3e1 |
+| tile power | | 20.3 mW (sign-off's power check, stitched tile, run 7) | tile_route_12 | 281ff95 |
 
 ## Documents
 
@@ -95,12 +98,15 @@ tile, with a broken link that must fail its chain. CI runs it through `.ci/run`.
 Other targets: `make model` (Murphi, outside CI), `make cases`; the stages `tile-synth` to
 `tile-final` and `top-synth` to `top-final`, with an ECO stage (`tile-eco`, `top-eco`) between
 route and final that mends the last setup and hold misses by threshold swaps, which move no wire,
-and then, where misses or slew violations are left, by new and resized cells whose nets alone are
-routed again; `make tile-views` (the tile's hand-off views from its final database),
+and then, where misses or slew violations are left, by new and resized cells, after which the tile
+is routed again whole and the top only the nets of those cells; the route and ECO stages of both
+levels run at 8 threads (`ROUTE_THREADS` in `flow/flow.mk`) whatever `FLOW_THREADS` says;
+`make tile-views` (the tile's hand-off views from its final database),
 `tile-views-place` (from its clock tree stage, on which the top is floorplanned and placed while
 the tile routes) and `tile-views-early` (from its route stage, on which the top's clock tree is
 built and routed); `make signoff` (both levels to GDS, `signoff run` on each, then the project's
-own scripts); `make views` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF extracted from the
+own scripts), `make signoff-tile` and `make signoff-top` (one level to GDS and its `signoff run`;
+`SIGNOFF_FLAGS=--record` writes the figures into `runs/signoff.csv`); `make views` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF extracted from the
 final database, SDC and scan chains of both levels in `build/views/`); `scan-sim-top`;
 `flat-timing` and `check-targets` on the final databases; `make pictures`. Build results go to
 `build/`. `make signoff` and `make views` have not yet been run to their end, since the top has no
